@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# Detailed routing takes most of the run, and its memory grows little with
+# its threads (peak 41 GB at 8 threads, runs/route-first), so it gets 14.
+ROUTE_CORES := 14
 WORK := $(CURDIR)/build/flow
 RESULTS = $(WORK)/results/asap7/gim_proxy/$(FLOW_VARIANT)
 REPORTS = $(WORK)/reports/asap7/gim_proxy/$(FLOW_VARIANT)
@@ -11,8 +14,9 @@ SIGNOFF_CONFIG := signoff/gim_proxy.toml
 # no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(ORFS_AT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth synth-count floorplan gp place cts grt route final report picture
 .PHONY: flow-checks check-floorplan test-check-floorplan early ci clean-flow bench model
@@ -75,9 +79,9 @@ grt: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: cts
-	$(ORFS) route
+	$(ORFS_AT) NUM_CORES=$(ROUTE_CORES) route
 
-final: cts
+final: route
 	$(ORFS) finish
 
 # cells of every module, from a synthesis that keeps the hierarchy
@@ -222,17 +226,20 @@ views:
 early: gp
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/early --early $(RESULTS)/3_3_place_gp.odb
 
-# The whole sign-off from a clean checkout: the flow to GDS, the views, the
-# signoff command, then the project's own checks on the routed block with
-# the views' parasitics. Every check runs, and the target fails if any did.
+# The whole sign-off from a clean checkout: the flow to GDS, the views, then
+# the signoff command and, beside it, the project's own checks on the routed
+# block with the views' parasitics. Every check runs, and the target fails
+# if any did.
 FINAL_CHECKS = clock-check test-clock-check slvt-share test-slvt-share crossings test-crossings \
 	scan-shift test-scan-shift four-state test-four-state
 signoff: final
 	$(MAKE) --no-print-directory views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(WORK)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) CLOCK_STAGE=6_final SLVT_STAGE=6_final \
 		CROSSINGS_STAGE=6_final SCAN_STAGE=6_final SPEF_DIR=$(CURDIR)/build/views || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(WORK)/signoff_run.log; \
 	exit $$status
 
 ci:

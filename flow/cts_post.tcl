@@ -192,6 +192,42 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 
+# gated branches on the default rule
+# The tree builder gives the root nets of every tree twice the width and
+# spacing. The 32 entry gates of the ingress queue stand together by their
+# enable logic and each drives registers across the whole queue, so their
+# 64 root nets share one corridor of the ingress band, where detailed
+# routing left 1,221 of its 1,324 faults (runs/route-first). Below a clock
+# gate the branches are short, so they take the default rule; the trunk and
+# the trees of the clock group keep theirs.
+proc gated_branch_default_rule {net depth} {
+  set count 0
+  if {$depth > 4 || [$net getNonDefaultRule] eq "NULL"} {
+    return 0
+  }
+  $net setNonDefaultRule NULL
+  incr count
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        incr count [gated_branch_default_rule [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $count
+}
+set gated_nets 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+    incr gated_nets [gated_branch_default_rule [$gclk getNet] 0]
+  }
+}
+puts "cts: $gated_nets gated branch nets on the default rule"
+
 # timing repair on the built tree
 # The port budgets count from the mean register arrival, which the root
 # delays have moved, so the constraints are read again.
