@@ -146,7 +146,32 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+# global_connect skips cells held with do-not-touch (ODB-0383), which left
+# the trunk, root delay and test-leg buffers with their supply pins on no
+# net, so the hold is lifted around it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "hold: $unconnected supply pins on no net"
+}
+puts "hold: supply pins of [llength $held] held cells connected"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 

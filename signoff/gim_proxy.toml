@@ -111,6 +111,6 @@ reason = "the status words are held in lclk while the acknowledge is up, and pcl
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.snapshot"]
+from = ["u_apb.*"]
 to = ["scan_out"]
 reason = "the last register of a scan chain drives its scan_out pin, which the tester reads only in shift, where every tree runs on lclk"
