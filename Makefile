@@ -21,7 +21,7 @@ ORFS = $(ORFS_AT) NUM_CORES=$(NUM_CORES)
 .PHONY: synth synth-count floorplan gp place cts grt route final report picture
 .PHONY: flow-checks check-floorplan test-check-floorplan early ci clean-flow bench model
 .PHONY: four-state test-four-state scan-shift test-scan-shift clock-check test-clock-check
-.PHONY: slvt-share test-slvt-share crossings test-crossings views signoff
+.PHONY: slvt-share test-slvt-share crossings test-crossings views signoff gate-bench test-gate-bench
 
 # function, through signoff
 bench:
@@ -147,6 +147,21 @@ test-scan-shift: gp
 	grep -q "FAIL  chain 5:" $(WORK)/cases/scan_cut_link.log
 	@echo "scan_shift.sh fails on a cut chain as it should"
 
+# the project's bench on the routed netlist, standing in for sign-off's
+# gatesim (README, section Open items)
+GATE_STAGE ?= 6_final
+gate-bench:
+	scripts/gate_bench.sh $(RESULTS)/$(GATE_STAGE).v $(WORK)/gate_bench
+
+# the gate bench must fail on a netlist whose buffer on hreq_data[5] inverts
+test-gate-bench:
+	mkdir -p $(WORK)/cases
+	python3 tests/cases/gate_port_invert.py $(RESULTS)/$(GATE_STAGE).v $(WORK)/cases/gate_port_invert.v
+	! scripts/gate_bench.sh $(WORK)/cases/gate_port_invert.v $(WORK)/cases/gate_port_invert \
+		> $(WORK)/cases/gate_port_invert.log 2>&1
+	grep -q "^FAIL  +test=" $(WORK)/cases/gate_port_invert.log
+	@echo "gate_bench.sh fails on a netlist with an inverted port bit, as it should"
+
 # insertion delay and skew of every tree, one session per corner and mode
 CLOCK_STAGE ?= 4_cts
 clock-check:
@@ -231,7 +246,7 @@ early: gp
 # block with the views' parasitics. Every check runs, and the target fails
 # if any did.
 FINAL_CHECKS = clock-check test-clock-check slvt-share test-slvt-share crossings test-crossings \
-	scan-shift test-scan-shift four-state test-four-state
+	scan-shift test-scan-shift four-state test-four-state gate-bench test-gate-bench
 signoff: final
 	$(MAKE) --no-print-directory views
 	status=0; \
