@@ -97,11 +97,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules and no diode, and the repair's reroute on
 # the corner's overflow drops the global routes (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after four passes. In runs/route-first the passes
-# took 42, 59, 52 and 36 minutes at 8 threads and left 66,668, 16,644,
-# 13,791 and 2,114 faults; later passes took 25 minutes each for about 10%
-# fewer. What the fourth pass leaves stands in the sign-off's drc figure.
-export DETAILED_ROUTE_END_ITERATION = 4
+# With the gated branches on the default rule, the passes at 14 threads
+# took 16, 17, 12, 7 and 2 minutes and left 62,513, 14,586, 11,722, 560 and
+# 87 faults (runs/signoff-first); the router ends by itself once none is
+# left, and 30 passes bound it.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # final
 # The register files have no layout of their own in the platform.
