@@ -182,10 +182,11 @@ Second review
        functional pclk exceptions. The flow repairs hold in shift at both
        corners with ``scan_en`` free, after delaying the multiplexers' test
        legs to meet lclk.
-     - hold check of the shift mode at every corner in sign-off (not run
-       yet); the flow's shift sessions met a 5 ps margin with 17,099
-       buffers (runs/cts-flow), and with 8,992 delay cells
-       (runs/route-first)
+     - hold check of the shift mode at every corner in sign-off
+       (runs/signoff-first: -6.8 ps at SS, -7.5 at TT, -15.9 at FF, listed
+       in signoff/pending); the flow's shift sessions met a 5 ps margin
+       with 17,099 buffers (runs/cts-flow), with 8,992 delay cells
+       (runs/route-first) and with 8,893 (runs/signoff-first)
    * - S4
      - A write and then a read of one line from one source can pass each
        other in the core, and the read returns the old data.
@@ -291,5 +292,6 @@ against the requirements and the plan, in the same way as the plan itself.
        lclk tree beside the pin would serve too, but moves the divider's
        phasing by one cycle and the reset argument of the interface's
        section Resets with it.
-     - setup of the ``div_sync`` paths in sign-off (runs/route-first for
-       the miss at 400 ps)
+     - setup of the ``div_sync`` paths (runs/route-first for the miss at
+       400 ps; at 250 ps they meet, +67.8 ps at SS in sign-off,
+       runs/signoff-first)

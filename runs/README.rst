@@ -134,6 +134,18 @@ cells, taps and macros over the core.
      - 1,324 after 6 of 30 routing passes, stopped
      - 18,167
      - 59.5%
+   * - signoff-first
+     - b3ebd9d
+     - 6_final, sign-off (extracted)
+     - -32.1 / (all clocks -111,100)
+     - -195.6 / (counted with lclk)
+     - +81.4, +4,605.7
+     - 925.0
+     - -16.1 (FF)
+     - none
+     - 18 after 30 passes; 20 DRC markers
+     - 17,881
+     - 59.4%
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -207,10 +219,15 @@ The records beside this file give the reports, the diagnosis and the change
 that followed each run, and cts-trial the clock tree built by hand on the
 placement of gp-stock. cts-flow is the first tree built by the flow, on the
 placement of place-final, with global routing after it. route-first is
-the first run through detailed routing, with delay cells for hold. The RTL of a482288 was synthesized with
+the first run through detailed routing, with delay cells for hold.
+signoff-first is the first ``make signoff`` from a clean checkout, through
+GDS, the views, the full ``signoff run`` and the own checks; its row gives
+sign-off's extracted timing (worst at SS for setup, at any corner for
+hold), and runs/signoff.csv holds the figures that ``signoff run
+--record`` wrote in that run. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
-um for place-final. The picture shows the placed block of place-final, with
-the macros in grey, soft blockages in orange, supply straps in violet and
-pins in red.
+um for place-final. The picture shows the routed block of signoff-first, with
+cells and fill in blue, the macros in grey, soft blockages in orange, supply
+straps in violet and pins in red.
