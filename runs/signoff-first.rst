@@ -1,6 +1,6 @@
-==============================================================
+=================================================================
 signoff-first: the first full sign-off run, from a clean checkout
-==============================================================
+=================================================================
 
 What was run
 ============
