@@ -379,7 +379,6 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        behind the count takes its clock from the lclk tree.
      - sign-off's electrical and clocks checks, ``make clock-check`` at TT
 
-
 Closure changes
 ===============
 
@@ -436,10 +435,29 @@ through in the same way. Each row gives the run that showed the case.
        for the worst of the bench's seeds 0 to 13.
      - moderate
      - A follow tag released alone takes its done successor into lane 1.
-       With it every seed of 0 to 199 gave 100.000%, the Murphi pipeline
-       model passed, and the bench passed, but the ordering table grew by
-       5,600 cells (531 um2) and its placement estimate lost 85 ps at
-       hclk, which neither the outline goal nor R1's margin leave room
-       for. The change is not in the RTL, and the case stays open with its
-       figure.
-     - ``+test=workload +seed=34`` (99.9 printed)
+       The follow slot keeps its successor in registers loaded with the slot
+       and kept current through the link writes, so the done flag and the
+       next successor are each one lookup from a register, and the table's
+       existing successor lookup is shared. A first version with a lookup of
+       its own cost 5,500 cells and 85 ps at hclk on the placement's
+       estimate.
+     - ``+test=workload +seed=34`` (100.000%); over seeds 0 to 199, 146
+       give 100.000%, 47 99.981% and 7 99.962% (16, 38, 39, 55, 109, 132,
+       137): each lost lane follows the walk from a lone pick, whose next
+       tag is three lookups from the pick tag and stays open; the Murphi
+       pipeline model with the lone follow walk passes, and its five
+       mutants fail
+   * - R5
+     - hclk setup missed by 61.8 ps at SS on 16 endpoints
+       (runs/signoff-second): a walk from a lone pick read the pick's
+       successor and then that successor's successor, two 256-entry lookups
+       in a row behind the pick tag.
+     - serious
+     - Each pick keeps its successor and its flag in registers loaded with
+       the pick, read in each group of 16 heads before the group is chosen,
+       and kept current through the link writes and releases of each edge.
+       A walk from a pick then reads one lookup in the cycle.
+     - the bench, and a comparison of the ordering table's outputs and state
+       with the old RTL at every hclk edge over 164 runs (1,016,817 edges,
+       all equal) with an assertion that every pick's registers equal the
+       table; setup in the next full run

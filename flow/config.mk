@@ -61,7 +61,9 @@ export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
-export GIM_TARGET_UTILIZATION = 54
+# 54% of the frozen netlist, 56% after the closure changes to the ordering
+# table on the same die (gim_proxy plan, section Core size)
+export GIM_TARGET_UTILIZATION = 56
 
 # bands from south to north, lower edges in um from the die's lower edge
 export GIM_BANDS         = ingress 0 lookup 74 completion 124 ordering 198

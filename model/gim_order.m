@@ -294,7 +294,7 @@ begin
   push(s.rel_queue, t);
 end;
 
-procedure step(pick_high: boolean);
+procedure step(pick_high: boolean; walk_follow: boolean);
 var old: state_t;
     k: slot_t;
     matched: boolean;
@@ -518,8 +518,16 @@ begin
         undefine keep1;
         keep1.valid := false;
       elsif f != NONE then
+        -- A lone follow tag takes its done successor when the design holds
+        -- that successor in flops, which depends on where the tag came from.
+        -- The model leaves the choice open.
         r0 := f;
-        follow(st, old, r0, false);
+        if walk_follow & old.ord[f].has_succ & old.ord[old.ord[f].succ].done then
+          r1 := old.ord[f].succ;
+          follow(st, old, r1, false);
+        else
+          follow(st, old, r0, false);
+        endif;
       endif;
       if r0 != NONE then release(st, r0); endif;
       if r1 != NONE then release(st, r1); endif;
@@ -632,12 +640,12 @@ end;
 -- credits) is the same as one that arrives later, so allocation never waits
 -- here by choice. The tracker read starts whenever a release waits and the
 -- packer has room, and the packer's own pace delays it.
-ruleset pick_high: boolean do
+ruleset pick_high: boolean; walk_follow: boolean do
   rule "lclk"
-    st.phase = 1 | !pick_high
+    st.phase = 1 | (!pick_high & !walk_follow)
   ==>
   begin
-    step(pick_high);
+    step(pick_high, walk_follow);
   end;
 end;
 

@@ -52,6 +52,26 @@ module gim_ord (
     end
   endfunction
 
+  // two or more bits set of 16
+  function two_of_16;
+    input [15:0] bits;
+    reg   [15:0] any;
+    reg   [15:0] two;
+    integer      width;
+    integer      i;
+    begin
+      any = bits;
+      two = 16'd0;
+      for (width = 8; width >= 1; width = width / 2) begin
+        for (i = 0; i < width; i = i + 1) begin
+          two[i] = two[2*i] | two[2*i+1] | (any[2*i] & any[2*i+1]);
+          any[i] = any[2*i] | any[2*i+1];
+        end
+      end
+      two_of_16 = two[0];
+    end
+  endfunction
+
   // error of a tag, taken from its completion when that arrives at this edge
   function current_error;
     input [7:0] tag;
@@ -121,8 +141,12 @@ module gim_ord (
   reg  [7:0]   walk_next;
   reg          pick0_valid;
   reg  [7:0]   pick0_tag;
+  reg          pick0_has;
+  reg  [7:0]   pick0_succ;
   reg          pick1_valid;
   reg  [7:0]   pick1_tag;
+  reg          pick1_has;
+  reg  [7:0]   pick1_succ;
   reg  [7:0]   pick_pointer;
   reg          pick_wrap;
   reg  [2:0]   walk_run;
@@ -130,6 +154,9 @@ module gim_ord (
   reg  [7:0]   follow_tag0;
   reg  [7:0]   follow_tag1;
   reg  [7:0]   follow_tag2;
+  reg  [1:0]   follow_known;
+  reg          follow_next_has;
+  reg  [7:0]   follow_next;
 
   // release lanes
   // after eight walks of two in a row the walker releases one tag and gives
@@ -144,12 +171,10 @@ module gim_ord (
   wire       walk_step = go & walk_ready & walk_yield;
 
   // successors of the walker and of both picks
+  // The picks keep their successors in registers loaded with the pick, so
+  // that a walk from a pick reads one successor link in the cycle.
   wire       walk_succ_has = has_succ[walk_next];
   wire [7:0] walk_succ = succ[8*walk_next +: 8];
-  wire       pick0_has = has_succ[pick0_tag];
-  wire [7:0] pick0_succ = succ[8*pick0_tag +: 8];
-  wire       pick1_has = has_succ[pick1_tag];
-  wire [7:0] pick1_succ = succ[8*pick1_tag +: 8];
   wire       walk_succ_done = done[walk_succ] | (cpl_valid[0] & (cpl_tag0 == walk_succ)) | (cpl_valid[1] & (cpl_tag1 == walk_succ));
   wire       pick0_succ_done = done[pick0_succ] | (cpl_valid[0] & (cpl_tag0 == pick0_succ)) | (cpl_valid[1] & (cpl_tag1 == pick0_succ));
   wire       pick1_succ_done = done[pick1_succ] | (cpl_valid[0] & (cpl_tag0 == pick1_succ)) | (cpl_valid[1] & (cpl_tag1 == pick1_succ));
@@ -167,8 +192,27 @@ module gim_ord (
   wire       follow_lane0 = go & ~walk_valid & ~pick0_valid & follow_found;
   wire       follow_lane1 = go & follow_found & (walk_valid ? (~walked & ~pick0_valid) : (pick0_valid & ~pick1_valid));
   wire       follow_used = follow_lane0 | follow_lane1;
-  wire       follow_has = has_succ[follow_tag];
-  wire [7:0] follow_succ = succ[8*follow_tag +: 8];
+
+  // successor of the follow tag
+  // A follow slot loaded behind a lane 1 release, or behind a follow tag
+  // whose successor was held, gets its own successor in flops. Slot 0 and
+  // slot 2 are never loaded that way at the same edge, because a follow tag
+  // in lane 0 means that the walker and the picks are empty. With the
+  // successor held, the link lookup reads the successor's own link instead,
+  // which the walk needs.
+  wire       follow_next_known = follow_done[0] ? follow_known[0] : follow_known[1];
+  wire [7:0] follow_index0 = follow_known[0] ? follow_next : follow_tag0;
+  wire [7:0] follow_index2 = follow_known[1] ? follow_next : follow_tag2;
+  wire [7:0] follow_index = follow_done[0] ? follow_index0 : follow_index2;
+  wire       follow_index_has = has_succ[follow_index];
+  wire [7:0] follow_index_succ = succ[8*follow_index +: 8];
+  wire       follow_has = follow_next_known ? follow_next_has : follow_index_has;
+  wire [7:0] follow_succ = follow_next_known ? follow_next : follow_index_succ;
+  wire       follow_next_done = done[follow_next] | (cpl_valid[0] & (cpl_tag0 == follow_next)) | (cpl_valid[1] & (cpl_tag1 == follow_next));
+  wire       follow_next_error = current_error(follow_next, error[follow_next]);
+
+  // a follow tag released alone takes its done successor into lane 1
+  wire       follow_walk = follow_lane0 & follow_next_known & follow_next_has & follow_next_done;
 
   // with the walker empty, the pick whose successor is done takes lane 0,
   // so that the walker keeps the successor, and a lone pick walks at once
@@ -179,8 +223,9 @@ module gim_ord (
   wire [7:0] lane0_tag = walk_valid ? walk_tag : (pick0_valid ? (swap ? pick1_tag : pick0_tag) : follow_tag);
   wire       lane1_pick = walk_valid ? (~walked & pick0_valid) : pick1_valid;
   wire [7:0] lane1_pick_tag = (walk_valid | swap) ? pick0_tag : pick1_tag;
-  wire       lane1_valid = go & (walked | lane1_pick) | pick_walk | follow_lane1;
-  wire [7:0] lane1_tag = walked ? walk_next : (pick_walk ? pick0_succ : (follow_lane1 ? follow_tag : lane1_pick_tag));
+  wire       lane1_valid = go & (walked | lane1_pick) | pick_walk | follow_lane1 | follow_walk;
+  wire [7:0] lane1_tag = walked ? walk_next
+                       : (pick_walk ? pick0_succ : (follow_lane1 ? follow_tag : (follow_walk ? follow_next : lane1_pick_tag)));
 
   // lane errors
   // The error flags are read at every tag that a lane can take, and the lane
@@ -195,7 +240,8 @@ module gim_ord (
   wire       pick_walk_error = current_error(pick0_succ, error[pick0_succ]);
   wire       lane1_pick_error = (walk_valid | swap) ? current_error(pick0_tag, pick0_error) : current_error(pick1_tag, pick1_error);
   wire       lane1_error = walked ? walk_next_error
-                         : (pick_walk ? pick_walk_error : (follow_lane1 ? current_error(follow_tag, follow_error) : lane1_pick_error));
+                         : (pick_walk ? pick_walk_error
+                         : (follow_lane1 ? current_error(follow_tag, follow_error) : (follow_walk ? follow_next_error : lane1_pick_error)));
 
   // the walker keeps the successor of the walked tag, or of the lane 0 pick
   // when it was empty
@@ -214,13 +260,15 @@ module gim_ord (
   // after a walk from a lone pick, the next tag of the chain becomes a head
   wire       pick_walk_has = has_succ[pick0_succ];
   wire [7:0] pick_walk_succ = succ[8*pick0_succ +: 8];
-  wire       keep_follow = keep_head | (pick_walk & pick_walk_has) | (follow_lane0 & follow_has);
-  wire [7:0] keep_follow_tag = pick_walk ? pick_walk_succ : (follow_lane0 ? follow_succ : keep_tag);
+  wire       keep_follow = keep_head | (pick_walk & pick_walk_has) | (follow_lane0 & ~follow_walk & follow_has)
+                         | (follow_walk & follow_index_has);
+  wire [7:0] keep_follow_tag = pick_walk ? pick_walk_succ : (follow_lane0 ? (follow_walk ? follow_index_succ : follow_succ) : keep_tag);
 
   wire       walk_head = go & walk_valid & ~walked & walk_has_next & ~walk_step;
 
+  wire [7:0] pick_lane1_succ = (walk_valid | swap) ? pick0_succ : pick1_succ;
   wire       lane1_has = follow_lane1 ? follow_has : ((walk_valid | swap) ? pick0_has : pick1_has);
-  wire [7:0] lane1_succ = follow_lane1 ? follow_succ : ((walk_valid | swap) ? pick0_succ : pick1_succ);
+  wire [7:0] lane1_succ = follow_lane1 ? follow_succ : pick_lane1_succ;
   wire       lane1_head = go & (lane1_pick | follow_lane1) & lane1_has;
 
   // enqueue links
@@ -237,11 +285,11 @@ module gim_ord (
   wire released0 = (walk_tag_out & (walk_tag == pair_prev0)) | (walk_next_out & (walk_next == pair_prev0))
                  | (pick0_out & (pick0_tag == pair_prev0)) | (pick1_out & (pick1_tag == pair_prev0))
                  | (pick_walk & (pick0_succ == pair_prev0)) | (follow_out[0] & (follow_tag0 == pair_prev0))
-                 | (follow_out[2] & (follow_tag2 == pair_prev0));
+                 | (follow_out[2] & (follow_tag2 == pair_prev0)) | (follow_walk & (follow_next == pair_prev0));
   wire released1 = (walk_tag_out & (walk_tag == pair_prev1)) | (walk_next_out & (walk_next == pair_prev1))
                  | (pick0_out & (pick0_tag == pair_prev1)) | (pick1_out & (pick1_tag == pair_prev1))
                  | (pick_walk & (pick0_succ == pair_prev1)) | (follow_out[0] & (follow_tag0 == pair_prev1))
-                 | (follow_out[2] & (follow_tag2 == pair_prev1));
+                 | (follow_out[2] & (follow_tag2 == pair_prev1)) | (follow_walk & (follow_next == pair_prev1));
   wire gone0 = (rel_valid[0] & (rel_tag0 == pair_prev0)) | (rel_valid[1] & (rel_tag1 == pair_prev0));
   wire gone1 = (rel_valid[0] & (rel_tag0 == pair_prev1)) | (rel_valid[1] & (rel_tag1 == pair_prev1));
   wire pair_linked = pair_valid[0] & (pair_prev1 == pair_tag0);
@@ -249,6 +297,18 @@ module gim_ord (
   wire link1 = pair_valid[1] & pair_link[1] & (pair_linked | (live[pair_prev1] & ~gone1));
   wire orphan0 = link0 & released0;
   wire orphan1 = link1 & released1;
+
+  // successor of the next follow slot, with a link written at this edge
+  // A slot loaded behind a lane 1 pick takes the successor that the walker
+  // path looks up two steps ahead of each pick.
+  wire       pick_lane1_next_has = (walk_valid | swap) ? pick_walk_has : ahead_has;
+  wire [7:0] pick_lane1_next = (walk_valid | swap) ? pick_walk_succ : ahead_succ;
+  wire [1:0] follow_new_known = {follow_lane1 ? follow_next_known : lane1_pick, follow_lane0 & ~follow_walk & follow_next_known};
+  wire [7:0] follow_new_tag = lane1_pick ? pick_lane1_succ : follow_next;
+  wire       follow_snoop0 = link0 & (pair_prev0 == follow_new_tag);
+  wire       follow_snoop1 = link1 & (pair_prev1 == follow_new_tag);
+  wire       follow_new_has = lane1_pick ? pick_lane1_next_has : follow_index_has;
+  wire [7:0] follow_new_next = lane1_pick ? pick_lane1_next : follow_index_succ;
 
   reg  [1:0] orphan_valid;
   reg  [7:0] orphan_tag0;
@@ -313,12 +373,12 @@ module gim_ord (
   wire [4:0] first_group = lowest_of_16(ready_any);
   wire [4:0] upper_group = lowest_of_16(upper_any);
   wire [4:0] last_group = highest_of_16(ready_any);
-  wire [4:0] first_bit = lowest_of_16(ready[16*first_group[3:0] +: 16]);
-  wire [4:0] upper_bit = lowest_of_16(upper_ready[16*upper_group[3:0] +: 16]);
-  wire [4:0] last_bit = highest_of_16(ready[16*last_group[3:0] +: 16]);
-  wire [7:0] first_tag = {first_group[3:0], first_bit[3:0]};
-  wire [7:0] upper_tag = {upper_group[3:0], upper_bit[3:0]};
-  wire [7:0] last_tag = {last_group[3:0], last_bit[3:0]};
+  wire [3:0] lowest_bit [0:15];
+  wire [3:0] upper_lowest_bit [0:15];
+  wire [3:0] highest_bit [0:15];
+  wire [7:0] first_tag = {first_group[3:0], lowest_bit[first_group[3:0]]};
+  wire [7:0] upper_tag = {upper_group[3:0], upper_lowest_bit[upper_group[3:0]]};
+  wire [7:0] last_tag = {last_group[3:0], highest_bit[last_group[3:0]]};
 
   wire       upper_found = upper_group[4];
   wire       pick_a_valid = first_group[4];
@@ -326,6 +386,70 @@ module gim_ord (
   wire       last_is_a = upper_found & (last_tag == upper_tag);
   wire [7:0] pick_b = last_is_a ? first_tag : last_tag;
   wire       pick_b_valid = pick_a_valid & (first_tag != last_tag);
+
+  // link writes and releases at this edge that name a tag
+  function [2:0] link_match;
+    input [7:0] tag;
+    begin
+      link_match[0] = pair_prev0 == tag;
+      link_match[1] = pair_prev1 == tag;
+      link_match[2] = (rel_valid[0] & (rel_tag0 == tag)) | (rel_valid[1] & (rel_tag1 == tag));
+    end
+  endfunction
+
+  // successor of a tag and its flag after this edge
+  function [8:0] link_after;
+    input [2:0] match;
+    input       has;
+    input [7:0] next;
+    begin
+      link_after[8] = (has & ~match[2]) | (link0 & match[0]) | (link1 & match[1]);
+      if (pair_valid[0] & pair_link[0] & match[0]) begin
+        link_after[7:0] = pair_tag0;
+      end else if (pair_valid[1] & pair_link[1] & match[1]) begin
+        link_after[7:0] = pair_tag1;
+      end else begin
+        link_after[7:0] = next;
+      end
+    end
+  endfunction
+
+  // successors of the new picks, read in every group and chosen with the group
+  // Pick b is the first head exactly when a single ready head lies above the
+  // pointer. That case is counted here, so the choice does not wait for the
+  // tag compare.
+  wire [15:0]  upper_two_group;
+  wire         upper_two = |upper_two_group | two_of_16(upper_any);
+  wire [11:0]  lowest_link [0:15];
+  wire [11:0]  upper_lowest_link [0:15];
+  wire [11:0]  highest_link [0:15];
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : link_groups
+      localparam [3:0] GROUP = g;
+      wire [4:0] lowest = lowest_of_16(ready[16*g +: 16]);
+      wire [4:0] upper_lowest = lowest_of_16(upper_ready[16*g +: 16]);
+      wire [4:0] highest = highest_of_16(ready[16*g +: 16]);
+      wire [7:0] lowest_tag = {GROUP, lowest[3:0]};
+      wire [7:0] upper_lowest_tag = {GROUP, upper_lowest[3:0]};
+      wire [7:0] highest_tag = {GROUP, highest[3:0]};
+      assign lowest_bit[g] = lowest[3:0];
+      assign upper_lowest_bit[g] = upper_lowest[3:0];
+      assign highest_bit[g] = highest[3:0];
+      assign upper_two_group[g] = two_of_16(upper_ready[16*g +: 16]);
+      assign lowest_link[g] = {link_match(lowest_tag), has_succ[lowest_tag], succ[8*lowest_tag +: 8]};
+      assign upper_lowest_link[g] = {link_match(upper_lowest_tag), has_succ[upper_lowest_tag], succ[8*upper_lowest_tag +: 8]};
+      assign highest_link[g] = {link_match(highest_tag), has_succ[highest_tag], succ[8*highest_tag +: 8]};
+    end
+  endgenerate
+
+  wire [11:0] first_link = lowest_link[first_group[3:0]];
+  wire [11:0] upper_link = upper_lowest_link[upper_group[3:0]];
+  wire [11:0] last_link = highest_link[last_group[3:0]];
+  wire [11:0] pick_a_link = upper_found ? upper_link : first_link;
+  wire [11:0] pick_b_link = (upper_found & ~upper_two) ? first_link : last_link;
+  wire [8:0]  pick_a_after = link_after(pick_a_link[11:9], pick_a_link[8], pick_a_link[7:0]);
+  wire [8:0]  pick_b_after = link_after(pick_b_link[11:9], pick_b_link[8], pick_b_link[7:0]);
 
   // picks left after this edge
   reg       keep0_valid;
@@ -372,6 +496,13 @@ module gim_ord (
       load1_tag = pick_a;
     end
   end
+
+  // successors of the picks after this edge
+  wire [8:0] pick0_after = link_after(link_match(pick0_tag), pick0_has, pick0_succ);
+  wire [8:0] pick1_after = link_after(link_match(pick1_tag), pick1_has, pick1_succ);
+  wire       keep0_from_pick1 = go & walk_valid & lane1_pick;
+  wire [8:0] load0_after = ~keep0_valid ? pick_a_after : (keep0_from_pick1 ? pick1_after : pick0_after);
+  wire [8:0] load1_after = ~keep0_valid ? pick_b_after : (~keep1_valid ? pick_a_after : pick1_after);
 
   // per tag flags
   // The flags of a released tag are cleared one edge later, from the release
@@ -453,6 +584,7 @@ module gim_ord (
       pick_wrap <= 1'b1;
       walk_run <= 3'd0;
       follow_valid <= 3'b000;
+      follow_known <= 2'b00;
       orphan_valid <= 2'b00;
       picked_valid <= 2'b00;
       rel_valid <= 2'b00;
@@ -465,6 +597,7 @@ module gim_ord (
         walk_run <= walked ? walk_run + {2'b00, walk_run != 3'd7} : 3'd0;
       end
       follow_valid <= {lane1_head, walk_head, keep_follow};
+      follow_known <= follow_new_known;
       orphan_valid <= {orphan1, orphan0};
       picked_valid <= {use_b, use_a};
       pick0_valid <= load0_valid;
@@ -485,12 +618,18 @@ module gim_ord (
     follow_tag0 <= keep_follow_tag;
     follow_tag1 <= walk_next;
     follow_tag2 <= lane1_succ;
+    follow_next_has <= follow_new_has | follow_snoop0 | follow_snoop1;
+    follow_next <= follow_snoop0 ? pair_tag0 : (follow_snoop1 ? pair_tag1 : follow_new_next);
     orphan_tag0 <= pair_tag0;
     orphan_tag1 <= pair_tag1;
     picked_tag0 <= pick_a;
     picked_tag1 <= pick_b;
     pick0_tag <= load0_tag;
+    pick0_has <= load0_after[8];
+    pick0_succ <= load0_after[7:0];
     pick1_tag <= load1_tag;
+    pick1_has <= load1_after[8];
+    pick1_succ <= load1_after[7:0];
     rel_tag0 <= lane0_tag;
     rel_tag1 <= lane1_tag;
     rel_error <= {lane1_error, lane0_error};
