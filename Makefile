@@ -86,8 +86,16 @@ grt: cts
 route: cts
 	$(ORFS_AT) NUM_CORES=$(ROUTE_CORES) route
 
-final: route
+# The platform's fill and final steps read the routed database by its
+# stage name, so the ECO's database, with fill cells, takes the place of
+# 5_route.odb. The copy keeps the date of the filled database, so that the
+# platform's make runs the final steps only when the ECO changed.
+final: eco $(RESULTS)/5_4_eco_fill.odb
+	cp -p $(RESULTS)/5_4_eco_fill.odb $(RESULTS)/5_route.odb
 	$(ORFS) finish
+
+$(RESULTS)/5_4_eco_fill.odb: $(RESULTS)/5_3_eco.odb flow/eco_fill.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_4_eco_fill GIM_ECO_IN=$< GIM_ECO_OUT=$@
 
 # Hold ECO on the routed database: repair sessions of one mode and one
 # corner each, the incremental detailed route, then a check of every mode
@@ -102,6 +110,11 @@ ECO_SESSIONS = func:slow shift:slow func:fast shift:fast func:slow func:fast shi
 ECO_CHECKS = func:slow shift:slow func:fast shift:fast
 ECO_HOLD_CELLS = */HB1xp67_ASAP7_75t_R
 ECO_SETUP_MARGIN = 10
+# slew is repaired on nets over 320 ps less 10%, to 60% below that on the
+# estimate, which is low on routed nets
+ECO_SLEW_LIMIT = 288
+ECO_CLOCK_SLEW = 55
+ECO_SLEW_MARGIN = 60
 ECO_HOLD_TOLERANCE = 0
 ECO_SETUP_TOLERANCE = 1
 # The router holds the whole block, 16 to 19 GB at 6 threads.
@@ -118,7 +131,8 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem \
 	    GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORD=$$record GIM_ECO_RECORDS="$$records" \
-	    GIM_ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) || exit 1; \
+	    GIM_ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    GIM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) GIM_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) GIM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) || exit 1; \
 	  input=$$output; records="$$records $$record"; \
 	done; \
 	$(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route \

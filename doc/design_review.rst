@@ -378,6 +378,20 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        the group's fixed test pins get a buffer of their own. A lockup latch
        behind the count takes its clock from the lclk tree.
      - sign-off's electrical and clocks checks, ``make clock-check`` at TT
+   * - C5
+     - 13 register clock pins read 63 to 70 ps at TT against 60 in
+       signoff-second. Two management input leaves kept their buffer 112 um
+       from their registers after the split, because only the far half
+       moved, and a tracker slot's leaf of eight registers read 27 ps at SS
+       on the placement's estimate but 66 ps at TT when routed.
+     - moderate
+     - The split runs up to three passes, and the original buffer moves to
+       its half. The routed block's slow ECO sessions split again every leaf
+       whose registers see more than 55 ps with the extracted parasitics.
+     - sign-off's clocks check; on the routed database of signoff-second
+       the ECO split exactly these three leaves; qclk at CTS 396.2 ps and
+       37.2 ps of skew against 414.7 and 55.9
+
 
 Closure changes
 ===============
@@ -461,3 +475,14 @@ through in the same way. Each row gives the run that showed the case.
        with the old RTL at every hclk edge over 164 runs (1,016,817 edges,
        all equal) with an assertion that every pick's registers equal the
        table; setup in the next full run
+   * - R6
+     - 126 data pins over the 320 ps slew limit at SS in signoff-second, one
+       of them on the placement's estimate and 21 on the global routes: weak
+       drivers on long or rerouted wires (an OR4x1 on 18 loads, a lockup
+       latch 103 um from its scan input).
+     - moderate
+     - The placement repair keeps 10% of slew in hand. The slow ECO sessions
+       find the nets over 288 ps with the extracted parasitics and repair
+       those nets alone, to 60% below on the estimate.
+     - sign-off's electrical check; on the routed database of
+       signoff-second the ECO left 5 of 128 pins over 288 ps before routing

@@ -79,6 +79,9 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY     = 0.58
 export PRE_RESIZE_TCL    = $(FLOW_DIR)/resize.tcl
+# Routed wires load their drivers more than the placement's estimate, which
+# left 126 data pins over the 320 ps slew limit at SS in signoff-second.
+export SLEW_MARGIN       = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 

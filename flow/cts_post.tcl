@@ -232,9 +232,9 @@ puts "cts: $gated_nets gated branch nets on the default rule"
 # long leaves
 # A leaf whose registers lie far apart keeps the slew of its wire whatever
 # drives it: at global route the tree of the tree trial had leaves of 12
-# registers on BUFx12f at 78 ps at TT against 60 (runs/tree-trial). The
-# farther half of such a leaf's registers gets a copy of its buffer, fed from
-# the same net, so the level count stays.
+# registers on BUFx12f at 78 ps at TT against 60 (runs/tree-trial). Such a
+# leaf is split in two.
+source $::env(GIM_FLOW_DIR)/leaf_split.tcl
 proc pin_slew {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {$pin eq ""} {
@@ -242,71 +242,49 @@ proc pin_slew {iterm} {
   }
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
-estimate_parasitics -placement
 report_worst_slack -max -digits 1
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_limit $::env(GIM_LEAF_SLEW)
 set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# A copy adds load to the net above its leaf, and the near half can still
+# lie far from a driver that the builder placed away from its registers (a
+# management input word's leaf: 112 um, 70 ps at TT in signoff-second), so
+# the original moves to its half and the leaves are judged again.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set split_before $split
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
-  }
-  if {$driver eq "NULL" || [llength $loads] < 4} continue
-  set driver_inst [$driver getInst]
-  if {![string match BUFx12f* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch]} continue
-  set worst 0
-  foreach iterm $loads {
-    set worst [expr {max($worst, [pin_slew $iterm])}]
-  }
-  if {$worst <= $leaf_limit} continue
+    if {$driver eq "NULL" || [llength $loads] < 4} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUFx12f* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch]} continue
+    set worst 0
+    foreach iterm $loads {
+      set worst [expr {max($worst, [pin_slew $iterm])}]
+    }
+    if {$worst <= $leaf_limit} continue
 
-  # halves along the leaf's longer side, the far one away from the driver
-  set points {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
+    lassign [split_clock_leaf $block $driver_inst $loads clock_leaf_copy_$split clock_leaf_net_$split] copy far_net near
+    set near_x 0
+    set near_y 0
+    foreach iterm $near {
+      lassign [[$iterm getInst] getLocation] x y
+      incr near_x $x
+      incr near_y $y
+    }
+    $driver_inst setLocation [expr {$near_x / [llength $near]}] [expr {$near_y / [llength $near]}]
+    incr split
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  lassign [$driver_inst getLocation] driver_x driver_y
-  set driver_coordinate [expr {$axis == 0 ? $driver_x : $driver_y}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  set far [expr {abs([lindex $high end $axis] - $driver_coordinate) > abs([lindex $low 0 $axis] - $driver_coordinate) ? $high : $low}]
-  set far_x 0
-  set far_y 0
-  foreach point $far {
-    incr far_x [lindex $point 0]
-    incr far_y [lindex $point 1]
-  }
-  set far_x [expr {$far_x / [llength $far]}]
-  set far_y [expr {$far_y / [llength $far]}]
-
-  set copy [odb::dbInst_create $block $leaf_master "clock_leaf_copy_$split"]
-  $copy setLocation $far_x $far_y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
-  # A net named like its driver left its pins unread in the SPEF (STA-1652
-  # on every split leaf of signoff-second), so the net takes its own name.
-  set far_net [odb::dbNet_create $block "clock_leaf_net_$split"]
-  $far_net setSigType CLOCK
-  [$copy findITerm Y] connect $far_net
-  foreach point $far {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  incr split
+  puts "cts: pass $pass split [expr {$split - $split_before}] leaves"
+  if {$split == $split_before} break
 }
 global_connect
 puts "cts: $split leaves over $leaf_limit ps of slew split in two"

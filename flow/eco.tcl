@@ -130,7 +130,7 @@ if {!$repair} {
   if {[llength $faults]} {
     error "eco: $mode $corner after routing: [join $faults {, }]"
   }
-  puts "eco: $mode $corner after routing passes"
+  puts "eco: $mode $corner after routing passes, [sta::max_slew_violation_count] pins over their slew limit"
   exit
 }
 
@@ -196,11 +196,118 @@ foreach candidate [lsort -real -index 1 $candidates] {
 }
 puts "eco: $mode $corner removed [llength $removed] of [llength $candidates] hold cells of other corners on paths below $::env(GIM_ECO_SETUP_MARGIN) ps of setup slack"
 
+# clock leaves
+# The tree's split judges leaves on the placement's estimate, which put a
+# tracker slot's leaf of eight registers at 27 ps at SS where its routed
+# wire gave 66 ps at TT in signoff-second. In the slow sessions a leaf whose
+# registers see more than GIM_ECO_CLOCK_SLEW with the extracted parasitics
+# is split too. These slews follow the wire, so SS and TT differ by a few ps.
+if {$corner eq "slow"} {
+  source $::env(GIM_FLOW_DIR)/leaf_split.tcl
+  set split 0
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 4} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUFx12f* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch]} continue
+    set worst 0
+    foreach iterm $loads {
+      if {![[[$iterm getInst] getMaster] isSequential]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::env(GIM_ECO_CLOCK_SLEW)} continue
+    while {[$block findInst clock_eco_copy_$index] ne "NULL"} {
+      incr index
+    }
+    puts [format "eco: %s %s clock leaf %s at %.1f ps split" $mode $corner [$net getName] $worst]
+    split_clock_leaf $block $driver_inst $loads clock_eco_copy_$index clock_eco_net_$index
+    # the leaf's wires still reach the loads that moved
+    lappend reroute [$net getName]
+    incr split
+  }
+  puts "eco: $mode $corner $split clock leaves over $::env(GIM_ECO_CLOCK_SLEW) ps split"
+}
+
+# slew
+# The placement's estimate of the wires is low: on signoff-second's routed
+# database it put one pin over the 320 ps limit at SS, the global routes
+# 21 and the extracted parasitics 126. Each slow session therefore finds
+# the nets over the limit, less a margin, with the extracted parasitics, and
+# repairs those nets alone on the estimate with a wide margin. The extracted
+# parasitics are then read again for every net that kept its wires.
+set_dont_use $::env(DONT_USE_CELLS)
+if {$corner eq "slow"} {
+  set_max_transition $::env(GIM_ECO_SLEW_LIMIT) [current_design]
+  set slew_report [file rootname $::env(GIM_ECO_OUT)]_slew.txt
+  report_check_types -max_slew -violators > $slew_report
+  set stream [open $slew_report]
+  set slew_nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {![string match {*(VIOLATED)} $line]} continue
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+      puts "eco: $mode $corner slew over the limit at a port, not repaired: $line"
+      continue
+    }
+    # instance names keep their brackets escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "eco: slew report names an unknown pin $name/$pin"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set slew_nets [$net getName] $net
+    }
+  }
+  close $stream
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  # Fixed cells on those nets (the root gates' enables and test enables)
+  # would stop the buffering before their pins. Only data nets are open
+  # here, and the fixed cells drive clock nets, so none of them is resized.
+  set fixed_cells {}
+  dict for {name net} $slew_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        dict set fixed_cells [$inst getName] $inst
+      }
+    }
+  }
+  set count [llength [$block getInsts]]
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(GIM_ECO_SLEW_MARGIN) -verbose
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  dict for {name inst} $fixed_cells {
+    $inst setDoNotTouch 1
+  }
+  read_spef -corner $corner $spef
+  puts "eco: $mode $corner slew repair on [dict size $slew_nets] nets added [expr {[llength [$block getInsts]] - $count}] cells, [sta::max_slew_violation_count] pins over $::env(GIM_ECO_SLEW_LIMIT) ps left on the estimate of the new nets"
+}
+
 # hold
 # Only the smallest delay cell is offered. The repair otherwise takes
 # HB4xp67, which overshoots most misses at the fast corner and costs about
 # 110 ps at the slow one, or 170 ps on a net of high fanout.
-set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/BUF* */HB*}]
 unset_dont_use [get_lib_cells $::env(GIM_ECO_HOLD_CELLS)]
 
