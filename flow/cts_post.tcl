@@ -103,8 +103,8 @@ puts "cts: $sram_count macro clock pins on leaf buffers of their own beside thei
 # root delays
 # lclk, hclk and qclk meet at their registers only if each tree waits for
 # the slowest, so delay buffers go ahead of the faster roots until the
-# midpoints of their earliest and latest register arrivals agree within half
-# a buffer. The worst arrival in this two-corner session is the slow
+# midpoints of their earliest and latest register arrivals agree within a
+# buffer. The worst arrival in this two-corner session is the slow
 # corner's. A buffer after the lclk root would drive the whole tree and add
 # 36 ps where 22 were asked, which sent the roots chasing each other.
 proc tree_of {net} {
@@ -162,14 +162,22 @@ foreach inst [$block getInsts] {
     dict set roots $clock $inst
   }
 }
+# The target is the slowest midpoint of the first round and stays there. A
+# target that followed each round's slowest root chased a 5 ps overshoot of
+# qclk with a buffer ahead of the lclk root and raised every tree by 25 ps
+# (lclk 402.4 to 424.7 ps, hclk to 426.1 and qclk to 432.2 ps at SS).
 for {set round 0} {$round < 12} {incr round} {
   set means [midpoints $block]
-  set target [tcl::mathfunc::max [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
+  if {$round == 0} {
+    set target [tcl::mathfunc::max [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
+  }
   puts [format "cts: tree midpoints lclk %.1f hclk %.1f qclk %.1f ps" [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
   set added 0
   foreach clock {lclk hclk qclk} {
-    # one BUFx4 adds about 22 ps at SS, so a root is left within half a step
-    set count [expr {int(round(($target - [dict get $means $clock]) / 22.0))}]
+    # One BUFx4 adds about 22 ps at SS. A root is left up to three quarters
+    # of a step below the target, so that it passes the target by a quarter
+    # at most.
+    set count [expr {int(floor(($target - [dict get $means $clock]) / 22.0 + 0.25))}]
     if {$count < 1} continue
     set root [dict get $roots $clock]
     set input [$root findITerm CLK]

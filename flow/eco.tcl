@@ -25,6 +25,12 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
 }
+# Nets that an earlier session added have no wires yet. They take the
+# placement's estimate, and every routed net its extracted parasitics:
+# without wires, a split clock leaf read its far registers' clock early at
+# FF, and after routing two qclk endpoints missed hold by 14.7 ps.
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
 read_spef -corner $corner $spef
 
 # constraints
@@ -291,7 +297,6 @@ if {$corner eq "slow"} {
     }
   }
   set count [llength [$block getInsts]]
-  source $::env(SET_RC_TCL)
   estimate_parasitics -placement
   repair_design -slew_margin $::env(GIM_ECO_SLEW_MARGIN) -verbose
   foreach net $held_nets {
@@ -302,6 +307,18 @@ if {$corner eq "slow"} {
   }
   read_spef -corner $corner $spef
   puts "eco: $mode $corner slew repair on [dict size $slew_nets] nets added [expr {[llength [$block getInsts]] - $count}] cells, [sta::max_slew_violation_count] pins over $::env(GIM_ECO_SLEW_LIMIT) ps left on the estimate of the new nets"
+}
+
+# setup
+# The extracted parasitics read up to 160 ps worse than the placement's
+# estimate on the ordering table's lookups (hclk +98.6 ps at global route,
+# -61.8 ps at sign-off in signoff-second), so the slow functional sessions
+# repair setup on them by sizing and buffering, ahead of hold. Hold cells
+# stay where they are.
+if {$corner eq "slow" && $mode eq "func" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(GIM_ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(GIM_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
+  puts [format "eco: %s %s setup after its repair %.1f ps, %d failing" $mode $corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 }
 
 # hold
