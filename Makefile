@@ -113,7 +113,6 @@ ECO_SETUP_MARGIN = 10
 # slew is repaired on nets over 320 ps less 10%, to 60% below that on the
 # estimate, which is low on routed nets
 ECO_SLEW_LIMIT = 288
-ECO_CLOCK_SLEW = 55
 ECO_SLEW_MARGIN = 60
 ECO_HOLD_TOLERANCE = 0
 ECO_SETUP_TOLERANCE = 1
@@ -132,7 +131,7 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl
 	    GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORD=$$record GIM_ECO_RECORDS="$$records" \
 	    GIM_ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    GIM_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) GIM_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) GIM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) || exit 1; \
+	    GIM_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) GIM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) || exit 1; \
 	  input=$$output; records="$$records $$record"; \
 	done; \
 	$(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route \

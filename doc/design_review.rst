@@ -386,11 +386,15 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        on the placement's estimate but 66 ps at TT when routed.
      - moderate
      - The split runs up to three passes, and the original buffer moves to
-       its half. The routed block's slow ECO sessions split again every leaf
-       whose registers see more than 55 ps with the extracted parasitics.
-     - sign-off's clocks check; on the routed database of signoff-second
-       the ECO split exactly these three leaves; qclk at CTS 396.2 ps and
-       37.2 ps of skew against 414.7 and 55.9
+       its half. A second split in the ECO on the extracted parasitics was
+       tried and dropped (runs/eco-trial): it found exactly these three
+       leaves, but the new wire of a split leaf's parent net delayed the
+       capture clock of two scan paths after routing, which then missed
+       hold by 14.7 ps at FF.
+     - sign-off's clocks check; on signoff-second's placement qclk read
+       396.2 ps and 37.2 ps of skew at SS after the tree against 414.7 and
+       55.9, and the worst clock pin on global routes 69.7 ps at TT against
+       79.8 (runs/eco-trial)
 
 
 Closure changes
@@ -485,4 +489,17 @@ through in the same way. Each row gives the run that showed the case.
        find the nets over 288 ps with the extracted parasitics and repair
        those nets alone, to 60% below on the estimate.
      - sign-off's electrical check; on the routed database of
-       signoff-second the ECO left 5 of 128 pins over 288 ps before routing
+       signoff-second the ECO repaired 58 nets with 49 cells, and no pin was
+       over its limit at SS after routing (runs/eco-trial)
+   * - R7
+     - The extracted parasitics read up to 160 ps worse than the placement's
+       estimate on the ordering table's lookups: hclk +98.6 ps at global
+       route and -61.8 ps at sign-off in signoff-second. After R5 the
+       closing run's placement read +118.0 ps on the follow slot's path.
+     - serious
+     - The slow functional ECO sessions repair setup on the extracted
+       parasitics, by sizing and buffering, before hold, and keep the hold
+       cells.
+     - on the routed database of signoff-second the walker's -61.8 ps
+       became +12.2 ps after the ECO's routing, with 54 cells resized
+       (runs/eco-trial); setup in the closing run

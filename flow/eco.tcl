@@ -26,9 +26,7 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
   write_spef $spef
 }
 # Nets that an earlier session added have no wires yet. They take the
-# placement's estimate, and every routed net its extracted parasitics:
-# without wires, a split clock leaf read its far registers' clock early at
-# FF, and after routing two qclk endpoints missed hold by 14.7 ps.
+# placement's estimate, and every routed net its extracted parasitics.
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 read_spef -corner $corner $spef
@@ -201,49 +199,6 @@ foreach candidate [lsort -real -index 1 $candidates] {
   }
 }
 puts "eco: $mode $corner removed [llength $removed] of [llength $candidates] hold cells of other corners on paths below $::env(GIM_ECO_SETUP_MARGIN) ps of setup slack"
-
-# clock leaves
-# The tree's split judges leaves on the placement's estimate, which put a
-# tracker slot's leaf of eight registers at 27 ps at SS where its routed
-# wire gave 66 ps at TT in signoff-second. In the slow sessions a leaf whose
-# registers see more than GIM_ECO_CLOCK_SLEW with the extracted parasitics
-# is split too. These slews follow the wire, so SS and TT differ by a few ps.
-if {$corner eq "slow"} {
-  source $::env(GIM_FLOW_DIR)/leaf_split.tcl
-  set split 0
-  set index 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "NULL" || [llength $loads] < 4} continue
-    set driver_inst [$driver getInst]
-    if {![string match BUFx12f* [[$driver_inst getMaster] getName]] || [$driver_inst isDoNotTouch]} continue
-    set worst 0
-    foreach iterm $loads {
-      if {![[[$iterm getInst] getMaster] isSequential]} continue
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= $::env(GIM_ECO_CLOCK_SLEW)} continue
-    while {[$block findInst clock_eco_copy_$index] ne "NULL"} {
-      incr index
-    }
-    puts [format "eco: %s %s clock leaf %s at %.1f ps split" $mode $corner [$net getName] $worst]
-    split_clock_leaf $block $driver_inst $loads clock_eco_copy_$index clock_eco_net_$index
-    # the leaf's wires still reach the loads that moved
-    lappend reroute [$net getName]
-    incr split
-  }
-  puts "eco: $mode $corner $split clock leaves over $::env(GIM_ECO_CLOCK_SLEW) ps split"
-}
 
 # slew
 # The placement's estimate of the wires is low: on signoff-second's routed

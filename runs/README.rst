@@ -242,7 +242,10 @@ with ``make clock-check`` at the tree stage, and a sixth on global routes.
 synth-regs finds the synthesis steps that renamed or merged registers, and
 gives the rtl check of the synthesis that keeps them. signoff-second is the
 full ``make signoff`` of the root-gate clock structure, with the hold ECO
-and a trial of the later fixes on its routed database. The RTL of a482288 was synthesized with
+and a trial of the later fixes on its routed database. eco-trial runs the
+leaf split in passes on signoff-second's placement and the slew, setup and
+clock-leaf repairs of the ECO on its routed database, and gives the reason
+why the clock-leaf split stays out of the ECO. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
