@@ -149,6 +149,99 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 set reroute {}
 
+# root delays on the extracted parasitics
+# The tree's balancing judges the trees' midpoints on the placement's
+# estimate. Routed, the closing run's hclk midpoint lay 24 ps after lclk's,
+# which put hclk's insertion at 435.9 ps and the lclk to hclk skew at 89.8
+# ps at SS. The first session moves each divided clock's root by whole
+# delay buffers to within three quarters of one (22 ps) of lclk's midpoint.
+proc tree_of {net} {
+  global tree_cache
+  if {[info exists tree_cache($net)]} {
+    return $tree_cache($net)
+  }
+  set tree ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {u_clkgen[./].*u_([a-z]+)_(root|gate|mux)} [$inst getName] -> clock]} {
+      set tree $clock
+    } elseif {![string match {u_clkgen[./]*} [$inst getName]] || [string match BUF* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set tree [tree_of [$input getNet]]
+      }
+    }
+  }
+  set tree_cache($net) $tree
+  return $tree
+}
+
+proc midpoints {block} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [string match {u_clkgen[./]*} [$inst getName]]} continue
+    set tree [tree_of [$clock getNet]]
+    if {$tree eq ""} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    dict lappend arrivals $tree [expr {[$path arrival] * 1e12}]
+  }
+  set means {}
+  dict for {tree values} $arrivals {
+    dict set means $tree [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $means
+}
+
+if {$corner eq "slow" && $mode eq "func" && ![llength $records]} {
+  set means [midpoints $block]
+  puts [format "eco: tree midpoints lclk %.1f hclk %.1f qclk %.1f ps" [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach clock {hclk qclk} {
+    set root [$block findInst u_clkgen/u_${clock}_gate/u_icg]
+    if {$root eq "NULL"} {
+      error "eco: no root gate for $clock"
+    }
+    set steps [expr {([dict get $means $clock] - [dict get $means lclk]) / 22.0}]
+    set input [$root findITerm CLK]
+    set driver NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$steps >= 0.75 && $driver ne "NULL" && [string match *_root_delay_* [$driver getName]]} {
+      # the delay buffer next to the gate goes, and the gate takes its input
+      set removed_net [$input getNet]
+      set feed [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $feed
+      puts "eco: $clock root delay [$driver getName] removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $removed_net
+      lappend reroute [$feed getName]
+    } elseif {$steps <= -0.75} {
+      lassign [$root getLocation] x y
+      $root setDoNotTouch 0
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$input getNet] getName] -load_pins [get_pins "[$root getName]/CLK"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "${clock}_root_delay_eco" -net_name "${clock}_root_delay_eco"
+      $root setDoNotTouch 1
+      puts "eco: $clock root delay added"
+    }
+  }
+  array unset ::tree_cache
+  estimate_parasitics -placement
+  read_spef -corner $corner $spef
+  set means [midpoints $block]
+  puts [format "eco: tree midpoints lclk %.1f hclk %.1f qclk %.1f ps after the root delays" [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
+}
+
 # setup of other corners' hold cells
 # A fast session sees no slow-corner setup, and its hold cells cost about
 # two and a half times their fast delay here. Each such cell on a path that
