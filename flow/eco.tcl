@@ -219,8 +219,11 @@ if {$corner eq "slow" && $mode eq "func" && ![llength $records]} {
       # the delay buffer next to the gate goes, and the gate takes its input
       set removed_net [$input getNet]
       set feed [[$driver findITerm A] getNet]
+      $root setDoNotTouch 0
+      $driver setDoNotTouch 0
       $input disconnect
       $input connect $feed
+      $root setDoNotTouch 1
       puts "eco: $clock root delay [$driver getName] removed"
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $removed_net
