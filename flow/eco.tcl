@@ -181,6 +181,8 @@ proc tree_of {net} {
 }
 
 proc midpoints {block} {
+  # a query of the worst slack brings the arrivals up to date
+  sta::worst_slack_cmd max
   set arrivals {}
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
