@@ -12,12 +12,13 @@ set_clock_uncertainty -hold 10 [get_clocks lclk]
 # paths that it selects between (the reset bypasses and the pclk
 # multiplexer's legs) are then all timed, which covers the mode.
 
+set pclk_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *pclk_mux*]
 # With test_mode free, the pclk multiplexer would pass the pclk pin and
 # test_mode itself, both tester inputs here, to the pclk tree's clock pins
 # as data. Its select inputs take the values that test_mode gives them in
 # this mode, so it passes its lclk leg alone.
-set pclk_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *pclk_mux*]
 set_case_analysis 1 [get_pins -of_objects $pclk_mux -filter "name == A2"]
+# The other leg's select is test_mode inverted, so it is 0 in this mode.
 set_case_analysis 0 [get_pins -of_objects $pclk_mux -filter "name == B2"]
 
 # drivers and loads
