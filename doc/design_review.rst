@@ -395,6 +395,20 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        396.2 ps and 37.2 ps of skew at SS after the tree against 414.7 and
        55.9, and the worst clock pin on global routes 69.7 ps at TT against
        79.8 (runs/eco-trial)
+   * - C6
+     - The root balancing judges the trees' midpoints on the placement's
+       estimate. On the closing run's routed database hclk's midpoint lay
+       24 ps after lclk's (406.9 against 382.6 ps at SS), which gave hclk
+       435.9 ps of insertion and 89.8 ps of lclk to hclk skew. Before that,
+       a target that followed each round's slowest root had added a buffer
+       ahead of the lclk root and raised every tree by about 25 ps.
+     - serious
+     - The tree stage keeps its first target and adds a buffer for three
+       quarters of a step or more. The first ECO session reads the
+       midpoints on the extracted parasitics and removes or adds whole
+       delay buffers ahead of each divided clock's root gate.
+     - ``make clock-check`` at every corner in both modes on the final
+       database (runs/signoff-third)
 
 
 Closure changes
