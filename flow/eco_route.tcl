@@ -6,10 +6,14 @@ set block [ord::get_db_block]
 # nets that the repair sessions rerouted globally
 # On the whole block the router needs more memory than the machine has,
 # also when it only completes a few nets. Nets that kept their wires are
-# made special for the run, so that the router takes their wires as fixed
-# shapes and routes only the open nets. The router drops the wires of
-# special nets when it writes its result, so each of those nets gets a
-# copy for the run and its own wire is detached and attached again after.
+# made special for the run, so that the router routes only the open nets.
+# The router drops the wires of special nets when it writes its result, so
+# each of those nets gets a copy for the run and its own wire is detached
+# and attached again after.
+# Hazard: the router does not read the ordinary wires of a special net as
+# obstacles either, so it routes the open nets across them. signoff-third's
+# ECO database had 633 shorts in LVS for that reason, while this script's
+# own count of violations read zero.
 set open 0
 set kept {}
 foreach net [$block getNets] {
