@@ -39,7 +39,7 @@ interface specification (section Clocks). Every proxy then divides in phase
 with its partners, whatever the order in which resets are released.
 
 .. list-table:: Insertion from the lclk pin and skew, routed block of run
-   signoff-second (ps, functional mode)
+   signoff-third (ps, functional mode)
    :header-rows: 1
 
    * - Corner
@@ -47,19 +47,19 @@ with its partners, whatever the order in which resets are released.
      - Skew lclk / hclk / qclk
      - lclk to hclk, to qclk
    * - SS
-     - 399.8 / 382.6 / 373.3
-     - 64.0 / 42.2 / 38.6
-     - 59.4, 65.1
+     - 418.9 / 412.3 / 379.5
+     - 72.7 / 57.3 / 20.7
+     - 66.1, 60.1
    * - TT
-     - 319.1 / 303.5 / 305.1
-     - 51.9 / 35.8 / 37.8
-     - 51.4, 51.8
+     - 337.1 / 327.2 / 300.3
+     - 61.3 / 47.8 / 16.0
+     - 57.7, 52.7
    * - FF
-     - 279.4 / 262.9 / 269.0
-     - 47.1 / 32.9 / 37.6
-     - 49.4, 47.9
+     - 295.3 / 282.4 / 258.2
+     - 56.2 / 42.8 / 13.7
+     - 55.8, 50.8
 
-pclk has its own pin, and its tree arrives 200 to 211 ps after it at TT.
+pclk has its own pin, and its tree arrives 177 to 191 ps after it at TT.
 These figures rest on extracted parasitics of the routed block and on the
 kit's cell views; the SRAM clock pins are estimates, because the macros have
 a typical view only.
@@ -138,9 +138,9 @@ designed to the specification's 3% static drop per rail, measured from those
 pins, so the drop of the chip grid down to them is not part of that budget.
 Signals are routed on M1 to M7 only, so M8 and above are free over the
 block. Sign-off's static analysis, fed at the seven M7 pins of each rail
-with the bench workload's activity, read 2.00% (14.0 mV) at 195.4 mW, 140.0
-mW of it in the macros (run signoff-second, on its hold ECO database); the
-macro power is the Liberty figure and an estimate.
+with the bench workload's activity, read 1.98% on VDD and 2.00% (14.0 mV)
+on VSS at 195.2 mW (run signoff-third); the macro power is the Liberty
+figure and an estimate.
 
 
 Hand-off views
@@ -278,7 +278,7 @@ the APB setup slack by -320 ps and the hold slack by +352 ps. The insertion
 from each clock pin is given instead in the library's comment and here.
 
 .. list-table:: Insertion from the clock pin, least, mean and most over the
-   registers, in ps (run signoff-second's routed database, as the models
+   registers, in ps (run signoff-third's final database, as the models
    state it)
    :header-rows: 1
    :widths: 16 28 28 28
@@ -288,27 +288,27 @@ from each clock pin is given instead in the library's comment and here.
      - TT
      - FF
    * - lclk
-     - 91, 336, 365
-     - 77, 271, 293
-     - 70, 237, 257
+     - 94, 351, 382
+     - 79, 283, 309
+     - 72, 249, 272
    * - hclk
-     - 308, 328, 347
-     - 244, 262, 277
-     - 210, 228, 241
+     - 322, 350, 375
+     - 255, 278, 299
+     - 220, 240, 260
    * - qclk
-     - 302, 313, 338
-     - 243, 255, 279
-     - 212, 224, 247
+     - 325, 337, 366
+     - 260, 268, 287
+     - 224, 231, 244
    * - pclk
-     - 234, 242, 247
-     - 181, 187, 190
-     - 153, 157, 161
+     - 229, 239, 245
+     - 177, 185, 191
+     - 151, 157, 164
 
 The least lclk figure is that of the divider count at the end of the trunk,
-beside the root gates. In shift every register is on lclk, from 91 to 365
-ps (mean 332) at SS and from 70 to 257 ps (mean 233) at FF. The project's
-clock check, over 12,881 lclk sinks with the SRAM clock pins, reads 399.8 ps
-for lclk at SS; the two figures were not reconciled.
+beside the root gates. In shift every register is on lclk, from 94 to 382
+ps (mean 351) at SS and from 72 to 272 ps (mean 246) at FF. The project's
+clock check, with derates and the SRAM clock pins, reads 418.9 ps for lclk
+at SS; the two figures were not reconciled.
 
 No port has a path to or from a macro, since every port path begins and
 ends at a flop, so no arc rests on the macros' typical views or needs their

@@ -277,7 +277,11 @@ onto a copy of their buffer, which on global routes brought the tree to
 386, 391 and 325 ps at SS and its worst clock-pin slew at TT from 78 to
 56 ps (tree T4 of the trial). Routed and extracted, the first full run of
 this structure read 399.8, 382.6 and 373.3 ps at SS and skew of at most
-65.1 ps (run signoff-second). The plan's aim of 400 ps is missed by the tree levels
+65.1 ps (run signoff-second). With the ordering table's registered
+successors the trees grew: the closing run read 418.9, 412.3 and 379.5 ps
+at SS and skew of at most 72.7 ps, after its ECO had set the divided
+clocks' root delays on the extracted parasitics (run signoff-third, design
+review C6). The plan's aim of 400 ps is missed by the tree levels
 and the builder's delay buffers, which balance the 373 gated branches against
 the ungated registers. Skew is 67 ps within lclk, 80 within hclk and 76
 between lclk and hclk at SS, against 80, so the plan's aim of 60 ps is

@@ -158,6 +158,18 @@ cells, taps and macros over the core.
      - 3 after 30 passes; 4 DRC markers
      - 18,285
      - 59.6%
+   * - signoff-third
+     - 74cc166 (RTL), e159bb8
+     - 6_final, sign-off (extracted)
+     - met at SS
+     - +15.2 (func, SS)
+     - met, met
+     - 811.1
+     - +0.6 (FF)
+     - none
+     - the flow's route clean after 10 passes; the ECO's route 633 shorts
+     - 19,057
+     - 61.4% (global route)
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -245,11 +257,13 @@ full ``make signoff`` of the root-gate clock structure, with the hold ECO
 and a trial of the later fixes on its routed database. eco-trial runs the
 leaf split in passes on signoff-second's placement and the slew, setup and
 clock-leaf repairs of the ECO on its routed database, and gives the reason
-why the clock-leaf split stays out of the ECO. The RTL of a482288 was synthesized with
+why the clock-leaf split stays out of the ECO. signoff-third is the closing
+run, with the ECO in ``make final``; its timing closed, and its ECO's route
+shorted the layout. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
-um for place-final. The picture shows the routed block of signoff-second, with
+um for place-final. The picture shows the final block of signoff-third, with
 cells and fill in blue, the macros in grey, soft blockages in orange, supply
 straps in violet, pins in red, and the clock tree's buffers and gates in
 orange with a line to each cell that they drive.
