@@ -184,9 +184,10 @@ route of the last session's database, every wire kept in place, was tried
 beside this run's ``signoff run`` on six threads and was killed by the
 kernel for memory during its first pass. Started again after the run on
 eight threads, with only CI beside it, its first pass counted 4,019,135
-violations at 60% and had filled the memory, and it was stopped: with the
-pin access catalog cleared as in the ECO's route, the router did not take
-the existing wires as they are. The fix of the ECO's route is open.
+violations at 60% and had filled the memory, and it was stopped. The router did not
+take the existing wires as they are; the cleared catalog of pin access
+points, kept from the ECO's route, is the likely cause, and was not
+tested. The fix of the ECO's route is open.
 
 Own checks
 ==========
