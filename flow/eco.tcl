@@ -27,9 +27,31 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
 }
 # Nets that an earlier session added have no wires yet. They take the
 # placement's estimate, and every routed net its extracted parasitics.
+# read_spef drops the estimate of every net that the file lacks: read in
+# that order, the nets of earlier sessions' cells had no wire at all (in
+# signoff-third's ECO, hold32423/Y read 18 ps of slew at SS, 260 ps on the
+# estimate and 320 ps once routed). The estimate of the open nets is
+# therefore made net by net after the file.
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-read_spef -corner $corner $spef
+proc read_parasitics {} {
+  global block corner spef
+  # the whole estimate first, which sets the source of the net estimates
+  estimate_parasitics -placement
+  read_spef -corner $corner $spef
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2 || [$net getWire] ne "NULL"} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      error "eco: the timer has no net [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  return $count
+}
+puts "eco: $mode $corner [read_parasitics] open nets on the placement's estimate"
 
 # constraints
 # The port budgets follow the registers' clock arrivals, so the parasitics
@@ -241,8 +263,7 @@ if {$corner eq "slow" && $mode eq "func" && ![llength $records]} {
     }
   }
   array unset ::tree_cache
-  estimate_parasitics -placement
-  read_spef -corner $corner $spef
+  read_parasitics
   set means [midpoints $block]
   puts [format "eco: tree midpoints lclk %.1f hclk %.1f qclk %.1f ps after the root delays" [dict get $means lclk] [dict get $means hclk] [dict get $means qclk]]
 }
@@ -305,13 +326,15 @@ puts "eco: $mode $corner removed [llength $removed] of [llength $candidates] hol
 # the nets over the limit, less a margin, with the extracted parasitics, and
 # repairs those nets alone on the estimate with a wide margin. The extracted
 # parasitics are then read again for every net that kept its wires.
-set_dont_use $::env(DONT_USE_CELLS)
-if {$corner eq "slow"} {
-  set_max_transition $::env(GIM_ECO_SLEW_LIMIT) [current_design]
-  set slew_report [file rootname $::env(GIM_ECO_OUT)]_slew.txt
-  report_check_types -max_slew -violators > $slew_report
-  set stream [open $slew_report]
-  set slew_nets {}
+# The open nets of earlier sessions' cells have only the estimate, which
+# read 260 ps where the routed net gave 320 (hold32423/Y in signoff-third),
+# so they are held to four fifths of the limit.
+proc slew_violators {limit report} {
+  global block mode corner
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set nets {}
   foreach line [split [read $stream] "\n"] {
     if {![string match {*(VIOLATED)} $line]} continue
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
@@ -325,10 +348,23 @@ if {$corner eq "slow"} {
     }
     set net [[$inst findITerm $pin] getNet]
     if {$net ne "NULL"} {
-      dict set slew_nets [$net getName] $net
+      dict set nets [$net getName] $net
     }
   }
   close $stream
+  return $nets
+}
+set_dont_use $::env(DONT_USE_CELLS)
+if {$corner eq "slow"} {
+  set stem [file rootname $::env(GIM_ECO_OUT)]
+  set open_nets {}
+  dict for {name net} [slew_violators [expr {0.8 * $::env(GIM_ECO_SLEW_LIMIT)}] ${stem}_slew_estimate.txt] {
+    if {[$net getWire] eq "NULL"} {
+      dict set open_nets $name $net
+    }
+  }
+  set slew_nets [dict merge [slew_violators $::env(GIM_ECO_SLEW_LIMIT) ${stem}_slew.txt] $open_nets]
+  puts "eco: $mode $corner [dict size $slew_nets] nets over the slew limit, [dict size $open_nets] of them open"
   set held_nets {}
   foreach net [$block getNets] {
     if {![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -358,7 +394,7 @@ if {$corner eq "slow"} {
   dict for {name inst} $fixed_cells {
     $inst setDoNotTouch 1
   }
-  read_spef -corner $corner $spef
+  read_parasitics
   puts "eco: $mode $corner slew repair on [dict size $slew_nets] nets added [expr {[llength [$block getInsts]] - $count}] cells, [sta::max_slew_violation_count] pins over $::env(GIM_ECO_SLEW_LIMIT) ps left on the estimate of the new nets"
 }
 

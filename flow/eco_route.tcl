@@ -5,79 +5,138 @@ set block [ord::get_db_block]
 
 # nets that the repair sessions rerouted globally
 # On the whole block the router needs more memory than the machine has,
-# also when it only completes a few nets. Nets that kept their wires are
-# made special for the run, so that the router routes only the open nets.
-# The router drops the wires of special nets when it writes its result, so
-# each of those nets gets a copy for the run and its own wire is detached
-# and attached again after.
-# Hazard: the router does not read the ordinary wires of a special net as
-# obstacles either, so it routes the open nets across them. signoff-third's
-# ECO database had 633 shorts in LVS for that reason, while this script's
-# own count of violations read zero.
-set open 0
-set kept {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getTermCount] < 2} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr open
-    continue
-  }
-  $net clearGuides
-  $net setSpecial
-  $wire detach
-  [odb::dbWire_create $net] append $wire
-  lappend kept $net $wire
-}
-puts "eco: $open nets to route, [expr {[llength $kept] / 2}] routed nets held as special"
-
-# pin access
-# The new cells have no access points beside the routed ones, and on such
-# a mixed catalog the router crashed while it wrote its result
-# (dbITerm::setAccessPoint). The catalog is cleared, so that the router
-# computes the access points of every cell again.
-set slots 0
-set masters {}
-foreach inst [$block getInsts] {
-  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-  $inst setPinAccessIdx -1
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index < $slots} {incr index} {
-        $mpin clearPinAccess $index
+# also when it only completes a few nets: a plain detailed_route on
+# signoff-third's ECO database passed 44 GB at a fifth of its first pass,
+# with or without the guides of the routed nets. Nets that kept their wires
+# are therefore made special for the run, with each wire's shapes copied
+# into special wiring, which the router reads as fixed shapes; it ignores
+# the ordinary wire of a special net (signoff-third's ECO, which held nets
+# without that copy, had 633 shorts in LVS). Each held net's own wire is
+# detached for the run and attached again after, and the copy is removed.
+# The decoder gives a patch's rectangle only through arguments that Tcl
+# cannot pass, so the patches are read from the wire's codes: an opcode of
+# 14 (a rectangle) with its first offset, then three operands (11).
+proc wire_patches {net wire} {
+  set patches {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    set patch [list [$wire getData $index]]
+    for {set operand 1} {$operand <= 3} {incr operand} {
+      if {([$wire getOpcode [expr {$index + $operand}]] & 0x1f) != 11} {
+        error "eco: net [$net getName] has a patch whose offsets the copy does not read"
       }
+      lappend patch [$wire getData [expr {$index + $operand}]]
+    }
+    lappend patches $patch
+  }
+  return $patches
+}
+
+proc hold_wire {net wire} {
+  set tech [ord::get_db_tech]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set width 0
+  set previous {}
+  set point {}
+  set shapes 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set width [$layer getWidth]
+      set previous {}
+      set point {}
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set extension [expr {$width / 2}]
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+      }
+      set point [list $x $y $extension]
+      if {[llength $previous]} {
+        lassign $previous x0 y0 e0
+        set half [expr {$width / 2}]
+        if {$y0 == $y && $x0 != $x} {
+          if {$x0 > $x} {
+            lassign [list $x $y $extension $x0 $y0 $e0] x0 y0 e0 x y extension
+          }
+          set box [list [expr {$x0 - $e0}] [expr {$y - $half}] [expr {$x + $extension}] [expr {$y - $half + $width}]]
+          set direction $odb::dbSBox_HORIZONTAL
+        } elseif {$x0 == $x && $y0 != $y} {
+          if {$y0 > $y} {
+            lassign [list $x $y $extension $x0 $y0 $e0] x0 y0 e0 x y extension
+          }
+          set box [list [expr {$x - $half}] [expr {$y0 - $e0}] [expr {$x - $half + $width}] [expr {$y + $extension}]]
+          set direction $odb::dbSBox_VERTICAL
+        } elseif {$x0 == $x && $y0 == $y} {
+          # a point repeated with another extension: the extensions run
+          # along the layer
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set box [list [expr {$x - $e0}] [expr {$y - $half}] [expr {$x + $extension}] [expr {$y - $half + $width}]]
+            set direction $odb::dbSBox_HORIZONTAL
+          } else {
+            set box [list [expr {$x - $half}] [expr {$y - $e0}] [expr {$x - $half + $width}] [expr {$y + $extension}]]
+            set direction $odb::dbSBox_VERTICAL
+          }
+        } else {
+          error "eco: net [$net getName] has a segment that is not straight: $previous to $point"
+        }
+        if {$width % 2} {
+          error "eco: net [$net getName] has a wire of odd width $width on [$layer getName]"
+        }
+        odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction
+        incr shapes
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      if {![llength $point]} {
+        error "eco: net [$net getName] has a via without a point"
+      }
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      odb::dbSBox_create $swire $via [lindex $point 0] [lindex $point 1] COREWIRE
+      incr shapes
+      # the path goes on from the via on its other layer
+      if {[[$via getTopLayer] getName] eq [$layer getName]} {
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$via getTopLayer]
+      }
+      set width [$layer getWidth]
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {![llength $point]} {
+        error "eco: net [$net getName] has a patch without a point"
+      }
+      if {![info exists patches]} {
+        set patches [wire_patches $net $wire]
+      }
+      if {![llength $patches]} {
+        error "eco: net [$net getName] has more patches than its codes hold"
+      }
+      set patches [lassign $patches patch]
+      lassign $patch left bottom right top
+      lassign $point x y
+      odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}] COREWIRE
+      incr shapes
+    } elseif {$opcode != $odb::dbWireDecoder_ITERM && $opcode != $odb::dbWireDecoder_BTERM} {
+      error "eco: net [$net getName] has wire code $opcode, which the copy does not read"
     }
   }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-puts "eco: access points of [dict size $masters] masters cleared"
-
-# the flow's detailed routing settings
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-
-foreach {net wire} $kept {
-  $net clearSpecial
-  set copy [$net getWire]
-  if {$copy ne "NULL"} {
-    odb::dbWire_destroy $copy
+  if {[info exists patches] && [llength $patches]} {
+    error "eco: net [$net getName] has patches that its decoder did not give"
   }
-  $wire attach $net
+  return $shapes
 }
 
 # The held wires keep the violations that the routed database already had
@@ -90,7 +149,143 @@ if {[file exists $route_report]} {
   set known [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
-set violations [detailed_route_num_drvs]
+
+set open 0
+set held {}
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getTermCount] < 2} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr open
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  $net clearGuides
+  $net setSpecial
+  incr shapes [hold_wire $net $wire]
+  $wire detach
+  dict set held [$net getName] [list $net $wire $guides]
+}
+puts "eco: $open nets to route, [dict size $held] routed nets held as special with $shapes shapes"
+
+# a held net that a violation names is routed again in the next round
+proc release {name} {
+  global held shapes
+  lassign [dict get $held $name] net wire guides
+  foreach swire [$net getSWires] {
+    incr shapes -[llength [$swire getWires]]
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  # a detached wire is destroyed through its net
+  $wire attach $net
+  odb::dbWire_destroy $wire
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+  dict unset held $name
+}
+
+# the flow's detailed routing settings
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# Beside held wires the count stops falling after a few passes (63 from the
+# fifth pass on, in the test on signoff-third's ECO database, while the
+# seventh pass alone took over ten minutes), so each round ends after the
+# sixth and the next round frees the nets in the way.
+lappend arguments -droute_end_iter 6
+
+# pin access
+# The new cells have no access points beside the routed ones, and on such
+# a mixed catalog the router crashed while it wrote its result
+# (dbITerm::setAccessPoint). The catalog is cleared, so that the router
+# computes the access points of every cell again, in each round.
+proc clear_pin_access {block} {
+  set slots 0
+  set masters {}
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $slots} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  return [dict size $masters]
+}
+
+# rounds
+# Held wires cannot give way, and signoff-third's ECO database kept 63
+# violations (29 shorts) beside them after five passes. Each round
+# therefore routes again every held net that a violation names, with its
+# global route, until no violation is left or no held net is named.
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+for {set round 1} {$round <= 4} {incr round} {
+  file delete $drc_report
+  puts "eco: round $round, access points of [clear_pin_access $block] masters cleared"
+  detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+  set violations [detailed_route_num_drvs]
+  set named {}
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    foreach line [split [read $stream] "\n"] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach source [split [string trim $sources]] {
+        regsub {^net:} $source {} source
+        foreach name [list $source [string map {\\ {}} $source]] {
+          if {[dict exists $held $name]} {
+            dict set named $name 1
+          }
+        }
+      }
+    }
+    close $stream
+  }
+  puts "eco: round $round left $violations routing violations, [dict size $named] held nets named"
+  if {$violations <= $known || ![dict size $named]} break
+  foreach name [dict keys $named] {
+    release $name
+  }
+}
+
+set left 0
+dict for {name entry} $held {
+  lassign $entry net wire
+  foreach swire [$net getSWires] {
+    incr left [llength [$swire getWires]]
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "eco: the router wrote a wire to held net $name"
+  }
+  $wire attach $net
+}
+if {$left != $shapes} {
+  error "eco: $left of the $shapes held shapes were left after routing"
+}
+
 puts "eco: $violations routing violations left, $known in the routed database"
 if {$violations > $known} {
   write_db [file rootname $::env(GIM_ECO_OUT)]-failed.odb
