@@ -163,7 +163,8 @@ foreach net [$block getNets] {
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
   }
   $net clearGuides
   $net setSpecial
@@ -186,8 +187,12 @@ proc release {name} {
   $wire attach $net
   odb::dbWire_destroy $wire
   foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    # Without its flag of a pin's guide the router finds no pin in the
+    # guides (DRT-0218 in the first test of the rounds).
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $copy setIsConnectedToTerm $to_term
+    $copy setIsJumper $jumper
   }
   dict unset held $name
 }

@@ -103,12 +103,21 @@ on its own extraction:
    eco: func fast 5_3_eco_routed.odb: hold 0.6 ps, 0 failing, setup 314.5 ps, 0 failing
    eco: shift fast 5_3_eco_routed.odb: hold 0.6 ps, 0 failing, setup 1212.5 ps, 0 failing
 
-The two pins over the slew limit at SS are on the port net of
-``mgt_in_data[56]``: a HB1xp67 hold cell of the tree stage sits 62 um from
+The two pins over the slew limit at SS are on the net from a HB1xp67 hold
+cell to the input buffer of ``mgt_in_data[56]``: the cell sits 62 um from
 the north pin and 62 um from the input buffer, which is placed by its
 loads, and drives 322.1 ps into that buffer (its own output reads 320.4
-ps). The ECO repairs slew on data nets and names this net, but the repair
-does not buffer a port's net. The row stands in signoff/pending.
+ps). The row stands in signoff/pending.
+
+Corrected after the run: this paragraph first called the cell one of the
+tree stage and said that the ECO named the net but would not buffer a
+port's net. The ECO's records show that the shift FF session added the
+cell (hold32423 in its list), and a session read on 5_3_eco_5_func_slow
+gave its output 18 ps of slew at SS: ``read_spef`` drops the placement's
+estimate of every net that the file lacks, so the later sessions timed the
+ECO's own new nets without wire, and the slow session could not find this
+one. The same net read 260 ps on the estimate once that was made after the
+file. The fix is in flow/eco.tcl (design review R8).
 
 Sign-off
 ========
