@@ -160,24 +160,24 @@ foreach net [$block getNets] {
     incr open
     continue
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
   $net clearGuides
   $net setSpecial
   incr shapes [hold_wire $net $wire]
   $wire detach
-  dict set held [$net getName] [list $net $wire $guides]
+  dict set held [$net getName] [list $net $wire]
 }
 puts "eco: $open nets to route, [dict size $held] routed nets held as special with $shapes shapes"
 
 # a held net that a violation names is routed again in the next round
+# Its global route is not kept: restored from the database, the guides of
+# released nets stopped the router with DRT-0218 (guide not connected to the
+# design) in the tests of the rounds on signoff-third's ECO database, with
+# and without the guides' pin flags. A released net gets instead one guide
+# on every routing layer up to the top one, over its pins' bounding box and
+# two gcells around it.
 proc release {name} {
-  global held shapes
-  lassign [dict get $held $name] net wire guides
+  global held shapes block
+  lassign [dict get $held $name] net wire
   foreach swire [$net getSWires] {
     incr shapes -[llength [$swire getWires]]
     odb::dbSWire_destroy $swire
@@ -186,15 +186,53 @@ proc release {name} {
   # a detached wire is destroyed through its net
   $wire attach $net
   odb::dbWire_destroy $wire
-  foreach guide $guides {
-    # Without its flag of a pin's guide the router finds no pin in the
-    # guides (DRT-0218 in the first test of the rounds).
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $copy setIsConnectedToTerm $to_term
-    $copy setIsJumper $jumper
+  $net clearGuides
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x0 [set y0 inf]
+  set x1 [set y1 -inf]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {![llength $boxes]} {
+    error "eco: released net $name has no pins"
+  }
+  # on the gcell grid, which starts at the die's origin
+  set g $::gcell
+  set die [$block getDieArea]
+  set area [odb::new_Rect \
+    [expr {max([$die xMin], (int($x0) / $g - 2) * $g)}] [expr {max([$die yMin], (int($y0) / $g - 2) * $g)}] \
+    [expr {min([$die xMax], (int($x1) / $g + 3) * $g)}] [expr {min([$die yMax], (int($y1) / $g + 3) * $g)}]]
+  foreach layer $::guide_layers {
+    set guide [odb::dbGuide_create $net $layer $layer $area 0]
+    $guide setIsConnectedToTerm 1
   }
   dict unset held $name
+}
+set tech [ord::get_db_tech]
+set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set guide_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+    lappend guide_layers $layer
+  }
+}
+set gcell 0
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid ne "NULL"} {
+  set gcell [lindex [$gcell_grid getGridX] 1]
+  set gcell [expr {$gcell - [lindex [$gcell_grid getGridX] 0]}]
+}
+if {$gcell <= 0 || [lindex [$gcell_grid getGridX] 0] != 0 || [lindex [$gcell_grid getGridY] 0] != 0} {
+  error "eco: the database has no gcell grid from the origin"
 }
 
 # the flow's detailed routing settings
