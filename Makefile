@@ -121,7 +121,15 @@ ECO_ROUTE_CORES = 6
 ECO_LOGS = $(WORK)/logs/asap7/gim_proxy/$(FLOW_VARIANT)
 eco: route $(RESULTS)/5_3_eco.odb
 
-$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc
+# The last session's database; the route below starts from it, so that a
+# change of the route does not repeat the sessions.
+ECO_LAST = $(RESULTS)/5_3_eco_$(words $(ECO_SESSIONS))_$(subst :,_,$(lastword $(ECO_SESSIONS))).odb
+ECO_RECORDS = $(foreach index,$(shell seq $(words $(ECO_SESSIONS))),$(REPORTS)/5_3_eco_$(index)_$(subst :,_,$(word $(index),$(ECO_SESSIONS))).txt)
+# The route runs in rounds of one process each; a round that leaves
+# violations names the nets in them, which the next round routes again.
+ECO_ROUNDS = 4
+
+$(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 	rm -f $(REPORTS)/5_3_eco_[0-9]*.txt
 	input=$(RESULTS)/5_2_route.odb; records=; index=0; \
 	for session in $(ECO_SESSIONS); do \
@@ -133,15 +141,25 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl
 	    GIM_ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    GIM_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) GIM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) || exit 1; \
 	  input=$$output; records="$$records $$record"; \
+	done
+
+$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc
+	input=$(ECO_LAST); release=; round=1; \
+	while true; do \
+	  output=$(RESULTS)/5_3_eco_route_$$round.odb; \
+	  $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$round \
+	    GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_RELEASE=$$release || exit 1; \
+	  test -f $(RESULTS)/5_3_eco_route_$$round.release || break; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: violations left after $(ECO_ROUNDS) rounds"; exit 1; fi; \
+	  release=$(RESULTS)/5_3_eco_route_$$round.release; input=$$output; round=$$((round + 1)); \
 	done; \
-	$(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route \
-	  GIM_ECO_IN=$$input GIM_ECO_OUT=$(RESULTS)/5_3_eco_routed.odb || exit 1; \
+	mv $$output $(RESULTS)/5_3_eco_routed.odb; mv $(RESULTS)/5_3_eco_route_$$round.spef $(RESULTS)/5_3_eco_routed.spef
 	status=0; checks=; \
 	for session in $(ECO_CHECKS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  $(ORFS_AT) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check_$${mode}_$$corner \
 	    GIM_ECO_IN=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORDS="$$records" GIM_ECO_HOLD_TOLERANCE=$(ECO_HOLD_TOLERANCE) \
+	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORDS="$(ECO_RECORDS)" GIM_ECO_HOLD_TOLERANCE=$(ECO_HOLD_TOLERANCE) \
 	    GIM_ECO_SETUP_TOLERANCE=$(ECO_SETUP_TOLERANCE) > /dev/null & \
 	  checks="$$checks $$!"; \
 	done; \

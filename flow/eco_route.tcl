@@ -150,42 +150,21 @@ if {[file exists $route_report]} {
   close $stream
 }
 
-set open 0
-set held {}
-set shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getTermCount] < 2} continue
+# nets that a violation of the last round named
+# A round runs in a process of its own: the router keeps its own copy of
+# the design from one call to the next in a session and took a released
+# net as the special net of the first call, without its pins (DRT-0218,
+# guide not connected to the design, in the second round of the tests on
+# signoff-third's ECO database). The nets' stored global routes are not
+# used either: they do not reach all their pins. A released net gets one
+# guide on every routing layer up to the top one, over its pins' bounding
+# box and two gcells around it.
+proc release {net} {
+  global block
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr open
-    continue
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  $net clearGuides
-  $net setSpecial
-  incr shapes [hold_wire $net $wire]
-  $wire detach
-  dict set held [$net getName] [list $net $wire]
-}
-puts "eco: $open nets to route, [dict size $held] routed nets held as special with $shapes shapes"
-
-# a held net that a violation names is routed again in the next round
-# Its global route is not kept: restored from the database, the guides of
-# released nets stopped the router with DRT-0218 (guide not connected to the
-# design) in the tests of the rounds on signoff-third's ECO database, with
-# and without the guides' pin flags. A released net gets instead one guide
-# on every routing layer up to the top one, over its pins' bounding box and
-# two gcells around it.
-proc release {name} {
-  global held shapes block
-  lassign [dict get $held $name] net wire
-  foreach swire [$net getSWires] {
-    incr shapes -[llength [$swire getWires]]
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  # a detached wire is destroyed through its net
-  $wire attach $net
-  odb::dbWire_destroy $wire
   $net clearGuides
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -194,6 +173,9 @@ proc release {name} {
   foreach bterm [$net getBTerms] {
     lappend boxes [$bterm getBBox]
   }
+  if {![llength $boxes]} {
+    error "eco: released net [$net getName] has no pins"
+  }
   set x0 [set y0 inf]
   set x1 [set y1 -inf]
   foreach box $boxes {
@@ -201,9 +183,6 @@ proc release {name} {
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
-  }
-  if {![llength $boxes]} {
-    error "eco: released net $name has no pins"
   }
   # on the gcell grid, which starts at the die's origin
   set g $::gcell
@@ -215,8 +194,24 @@ proc release {name} {
     set guide [odb::dbGuide_create $net $layer $layer $area 0]
     $guide setIsConnectedToTerm 1
   }
-  dict unset held $name
 }
+
+
+# the flow's detailed routing settings
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# Beside held wires the count stops falling after a few passes (63 from the
+# fifth pass on, in the test on signoff-third's ECO database, while the
+# seventh pass alone took over ten minutes), so each round ends after the
+# sixth and the next round frees the nets in the way.
+lappend arguments -droute_end_iter 6
+
 set tech [ord::get_db_tech]
 set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set guide_layers {}
@@ -235,20 +230,40 @@ if {$gcell <= 0 || [lindex [$gcell_grid getGridX] 0] != 0 || [lindex [$gcell_gri
   error "eco: the database has no gcell grid from the origin"
 }
 
-# the flow's detailed routing settings
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# Beside held wires the count stops falling after a few passes (63 from the
-# fifth pass on, in the test on signoff-third's ECO database, while the
-# seventh pass alone took over ten minutes), so each round ends after the
-# sixth and the next round frees the nets in the way.
-lappend arguments -droute_end_iter 6
+set released 0
+if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
+  set stream [open $::env(GIM_ECO_RELEASE)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to release"
+    }
+    release $net
+    incr released
+  }
+  close $stream
+}
+puts "eco: $released nets released from the last round"
+
+set open 0
+set held {}
+set routed {}
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getTermCount] < 2} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr open
+    dict set routed [$net getName] 1
+    continue
+  }
+  $net clearGuides
+  $net setSpecial
+  incr shapes [hold_wire $net $wire]
+  $wire detach
+  dict set held [$net getName] [list $net $wire]
+}
+puts "eco: $open nets to route, [dict size $held] routed nets held as special with $shapes shapes"
 
 # pin access
 # The new cells have no access points beside the routed ones, and on such
@@ -278,39 +293,34 @@ proc clear_pin_access {block} {
   return [dict size $masters]
 }
 
-# rounds
-# Held wires cannot give way, and signoff-third's ECO database kept 63
-# violations (29 shorts) beside them after five passes. Each round
-# therefore routes again every held net that a violation names, with its
-# global route, until no violation is left or no held net is named.
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-for {set round 1} {$round <= 4} {incr round} {
-  file delete $drc_report
-  puts "eco: round $round, access points of [clear_pin_access $block] masters cleared"
-  detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-  set violations [detailed_route_num_drvs]
-  set named {}
-  if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    foreach line [split [read $stream] "\n"] {
-      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      foreach source [split [string trim $sources]] {
-        regsub {^net:} $source {} source
-        foreach name [list $source [string map {\\ {}} $source]] {
-          if {[dict exists $held $name]} {
-            dict set named $name 1
-          }
+# one round
+# Held wires cannot give way: signoff-third's ECO database kept 51
+# violations beside them after six passes in the first round. A round
+# that leaves violations names the signal nets in them, held or just
+# routed, for the next one, which the Makefile runs in a new process, up to
+# four rounds.
+set drc_report [file rootname $::env(GIM_ECO_OUT)]_drc.rpt
+file delete $drc_report [file rootname $::env(GIM_ECO_OUT)].release
+puts "eco: access points of [clear_pin_access $block] masters cleared"
+detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+set violations [detailed_route_num_drvs]
+set named {}
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      regsub {^net:} $source {} source
+      foreach name [list $source [string map {\\ {}} $source]] {
+        if {[dict exists $held $name] || [dict exists $routed $name]} {
+          dict set named $name 1
         }
       }
     }
-    close $stream
   }
-  puts "eco: round $round left $violations routing violations, [dict size $named] held nets named"
-  if {$violations <= $known || ![dict size $named]} break
-  foreach name [dict keys $named] {
-    release $name
-  }
+  close $stream
 }
+puts "eco: the round left $violations routing violations, [dict size $named] signal nets named"
 
 set left 0
 dict for {name entry} $held {
@@ -330,6 +340,13 @@ if {$left != $shapes} {
 }
 
 puts "eco: $violations routing violations left, $known in the routed database"
+if {$violations > $known && [dict size $named]} {
+  write_db $::env(GIM_ECO_OUT)
+  set stream [open [file rootname $::env(GIM_ECO_OUT)].release w]
+  puts $stream [join [dict keys $named] "\n"]
+  close $stream
+  exit
+}
 if {$violations > $known} {
   write_db [file rootname $::env(GIM_ECO_OUT)]-failed.odb
   error "eco: detailed routing left $violations violations, see $drc_report"
