@@ -517,3 +517,41 @@ through in the same way. Each row gives the run that showed the case.
      - on the routed database of signoff-second the walker's -61.8 ps
        became +12.2 ps after the ECO's routing, with 54 cells resized
        (runs/eco-trial); setup in the closing run
+   * - R8
+     - 2 pins over the 320 ps slew limit at SS in signoff-third (322.1 and
+       320.4 ps), on the net from a hold cell of the ECO's shift FF session
+       to the input buffer of ``mgt_in_data[56]``, 62 um each way. The ECO
+       read each session's parasitics file after the placement's estimate,
+       and ``read_spef`` drops the estimate of every net that the file
+       lacks, so later sessions timed the ECO's own new nets without wire
+       (18 ps of slew on that net at SS, 260 ps on the estimate).
+     - moderate
+     - Each session makes the estimate of the open nets net by net after
+       the file. The slow sessions hold open nets to four fifths of the
+       slew limit, since the estimate read about a fifth low on that net.
+     - a session read of 5_3_eco_5_func_slow on signoff-third's database
+       (18, 260 and 320 ps); the sessions on that database (856 cells
+       added, the func SS session after the fast ones resized the drivers
+       of five open nets over 230 ps); signoff-fourth: no pin over its
+       limit in the ECO's checks of any mode and corner, and sign-off's
+       electrical check passes 13 of 13
+   * - R9
+     - 633 shorts in LVS and thousands of DRC markers in signoff-third,
+       all from the ECO's route: it held every routed net by flagging it
+       special, and the router reads no ordinary wire of a special net. A
+       plain incremental route of the whole block passed 44 GB in its first
+       pass (36 GB with the routed nets' guides cleared).
+     - serious
+     - The held wires are copied into special wiring, which the router
+       reads as fixed shapes. Rounds of one process each route the open
+       nets, and each later round routes again the signal nets that a
+       violation of the last one names, on one guide per layer over their
+       pins (their stored guides do not reach their pins, and a second
+       call of the router in one session keeps its first copy of the
+       design).
+     - the first round on signoff-third's ECO database: 2,109 violations
+       after its first pass, 51 after its sixth, 34 held nets named; two
+       tests of a second round in the same session stopped with DRT-0218;
+       signoff-fourth: 51, 1 and 1 violations after three rounds, and 7
+       shorts in sign-off's LVS against 633 (open: the router's own count
+       missed six of them, not traced; runs/signoff-fourth)

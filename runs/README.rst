@@ -170,6 +170,19 @@ cells, taps and macros over the core.
      - the flow's route clean after 10 passes; the ECO's route 633 shorts
      - 19,057
      - 61.4% (global route)
+   * - signoff-fourth
+     - 74cc166 (RTL), 16295aa
+     - 6_final, sign-off (extracted)
+     - met at SS
+     - -4.9 (func, SS) / (2 endpoints)
+     - met, met
+     - met
+     - +4.2 (FF, the ECO's extraction); sign-off's hold met
+     - none
+     - the flow's route clean after 10 passes; the ECO's rounds 1 left; 7
+       LVS shorts; DRC markers as in signoff-third
+     - 19,052
+     - 61.4% (global route)
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -259,11 +272,14 @@ leaf split in passes on signoff-second's placement and the slew, setup and
 clock-leaf repairs of the ECO on its routed database, and gives the reason
 why the clock-leaf split stays out of the ECO. signoff-third is the closing
 run, with the ECO in ``make final``; its timing closed, and its ECO's route
-shorted the layout. The RTL of a482288 was synthesized with
+shorted the layout. signoff-fourth is the closing run with the ECO's route
+in rounds over held special wiring and the estimates of the ECO's own nets;
+it took the shorts from 633 to 7 and the slew misses to none, and missed
+setup by 4.9 ps at SS. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
-um for place-final. The picture shows the final block of signoff-third, with
+um for place-final. The picture shows the final block of signoff-fourth, with
 cells and fill in blue, the macros in grey, soft blockages in orange, supply
 straps in violet, pins in red, and the clock tree's buffers and gates in
 orange with a line to each cell that they drive.

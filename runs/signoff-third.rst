@@ -188,6 +188,10 @@ nets across the held wires, and its own count of violations read zero. The
 shorts, the corner spacing markers (20,451 over M2 to M6 in the routing
 check's printed items) and the enclosure markers sit mostly in the
 ordering band, where the ECO's hold cells and slew buffers are densest.
+(Corrected after signoff-fourth: its DRC check, with the ECO's route
+holding the wires as fixed shapes and 7 shorts left, found the same
+markers in the same places, 644 M2.S.6, 3,033 M3.S.6 and 26,121
+V1.M2.EN.2, so the DRC markers do not come from the ECO's route.)
 The 27 shapes missing from the GDS were not traced. A plain incremental
 route of the last session's database, every wire kept in place, was tried
 beside this run's ``signoff run`` on six threads and was killed by the
@@ -254,6 +258,12 @@ lclk pin. lclk's insertion is 1.1 ps under its limit at SS.
      - every model within 15 ps of the flat block on every named port of
        lrx, ltx, hreq, hcpl, mgt, apb and scan at SS and FF in both modes,
        3,464 pins as in the abstract of 147 x 294 um; its failing case fails
+
+(Corrected after signoff-fourth: test-clock-check failed in this run too,
+with "clock_delay_branch: no hclk register found", because its case
+builder looked for the hclk multiplexer that the root gate had replaced;
+the figures above are from clock-check itself, whose failing case was not
+built here.)
 
 ``make signoff`` therefore ended with a failure of its own: the crossing
 report in shift.

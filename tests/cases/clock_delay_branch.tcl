@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set stages 6
 
-# an hclk register, found by walking its clock back to the group's hclk multiplexer
+# an hclk register, found by walking its clock back to the hclk root gate
 proc reaches_hclk {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver NULL
@@ -15,7 +15,7 @@ proc reaches_hclk {net} {
     if {$driver eq "NULL"} {
       return 0
     }
-    if {[string match {u_clkgen[./]*u_hclk_mux*} [$driver getName]]} {
+    if {[string match {u_clkgen[./]*u_hclk_gate*} [$driver getName]]} {
       return 1
     }
     set input [$driver findITerm CLK]
