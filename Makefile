@@ -116,7 +116,8 @@ ECO_SLEW_LIMIT = 288
 ECO_SLEW_MARGIN = 60
 ECO_HOLD_TOLERANCE = 0
 ECO_SETUP_TOLERANCE = 1
-# The router holds the whole block, 16 to 19 GB at 6 threads.
+# The router holds the whole block, about 30 GB at 6 threads with the held
+# wiring (signoff-fourth).
 ECO_ROUTE_CORES = 6
 ECO_LOGS = $(WORK)/logs/asap7/gim_proxy/$(FLOW_VARIANT)
 eco: route $(RESULTS)/5_3_eco.odb
