@@ -130,12 +130,16 @@ ECO_RECORDS = $(foreach index,$(shell seq $(words $(ECO_SESSIONS))),$(REPORTS)/5
 # violations names the nets in them, which the next round routes again.
 ECO_ROUNDS = 4
 
-$(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc
 	rm -f $(REPORTS)/5_3_eco_[0-9]*.txt
 	input=$(RESULTS)/5_2_route.odb; records=; index=0; \
 	for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); mode=$${session%:*}; corner=$${session#*:}; \
 	  stem=5_3_eco_$${index}_$${mode}_$$corner; output=$(RESULTS)/$$stem.odb; record=$(REPORTS)/$$stem.txt; \
+	  spef=$${input%.odb}.spef; \
+	  if [ ! -f $$spef ] || [ $$spef -ot $$input ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract \
+	      GIM_EXTRACT_IN=$$input GIM_EXTRACT_OUT=$$spef || exit 1; fi; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem \
 	    GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORD=$$record GIM_ECO_RECORDS="$$records" \

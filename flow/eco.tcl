@@ -18,12 +18,12 @@ set block [ord::get_db_block]
 
 # parasitics
 # The kit's extraction rules hold one process corner, so the SPEF of a
-# database serves both library corners and is extracted once.
+# database serves both library corners. It is extracted by flow/extract.tcl
+# in a process of its own: this session writes a database, and
+# extract_parasitics would have rewritten its wires (see that script).
 set spef [file rootname $input].spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  error "eco: no parasitics file newer than [file tail $input]; run flow/extract.tcl on it first"
 }
 # Nets that an earlier session added have no wires yet. They take the
 # placement's estimate, and every routed net its extracted parasitics.
