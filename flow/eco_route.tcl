@@ -245,6 +245,191 @@ if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
 }
 puts "eco: $released nets released from the last round"
 
+# cells whose pins a supply via stack covers
+# hold31910, a hold cell of the func FF session, lies with its output pin
+# under the VDD via stack of an M5 strap in signoff-fourth and
+# signoff-fifth. The router reached the pin only through the stack's M3
+# pad, a short with VDD that came back in every round. A cell whose signal
+# pin the last round's report puts in a violation with a supply net, and
+# whose pin lies within a margin of a supply via onto M3, is moved along
+# its row to the nearest place where no such via covers its signal pins,
+# legalized with every other cell locked, and its nets are released.
+proc supply_marks {report} {
+  global block
+  set marks {}
+  if {![file exists $report]} {
+    return $marks
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set supply 0
+    set signals {}
+    foreach source [split [string trim $sources]] {
+      regsub {^net:} $source {} source
+      set net [$block findNet [string map {\\ {}} $source]]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } elseif {![$net isSpecial]} {
+        lappend signals $net
+      }
+    }
+    if {!$supply} continue
+    set unit [$block getDbUnitsPerMicron]
+    set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $unit)} }]
+    foreach net $signals {
+      lappend marks [list $net $box]
+    }
+  }
+  return $marks
+}
+
+# x ranges of the supply vias onto M3 in a band of y, widened by a margin
+proc stack_ranges {y0 y1 margin} {
+  global block
+  set ranges {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {"M3" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+        lappend ranges [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+      }
+    }
+  }
+  return $ranges
+}
+
+# signal pins' x ranges of a cell placed at x
+proc pin_ranges {inst} {
+  set ranges {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    lappend ranges [list [$box xMin] [$box xMax]]
+  }
+  return $ranges
+}
+
+proc covered {pins stacks shift} {
+  foreach pin $pins {
+    lassign $pin p0 p1
+    foreach stack $stacks {
+      lassign $stack s0 s1
+      if {$p0 + $shift < $s1 && $p1 + $shift > $s0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# free places for a cell on its row and the two rows on each side, within
+# 3 um along the row, where no supply via onto M3 comes within the margin
+# of its signal pins; nearest first
+proc free_places {inst margin} {
+  global block
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    lappend offsets [list [expr {[$box xMin] - $x}] [expr {[$box xMax] - $x}]]
+  }
+  set reach 3000
+  set nearby {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box xMax] <= $x - $reach - $width || [$box xMin] >= $x + $reach + $width
+        || [$box yMax] <= $y - 3 * $height || [$box yMin] >= $y + 4 * $height} continue
+    lappend nearby [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set places {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set row_y [$bounds yMin]
+    if {abs($row_y - $y) > 2 * $height || [$bounds yMax] - $row_y != $height} continue
+    if {[$bounds xMax] < $x - $reach || [$bounds xMin] > $x + $reach} continue
+    set stacks [stack_ranges $row_y [expr {$row_y + $height}] $margin]
+    set step [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {$origin + max(0, ($x - $reach - $origin) / $step) * $step}]
+    for {set cx $first} {$cx <= $x + $reach} {incr cx $step} {
+      if {$cx < [$bounds xMin] || $cx + $width > [$bounds xMax]} continue
+      set pins [lmap offset $offsets { list [expr {$cx + [lindex $offset 0]}] [expr {$cx + [lindex $offset 1]}] }]
+      if {[covered $pins $stacks 0]} continue
+      set free 1
+      foreach box $nearby {
+        lassign $box b0 b1 b2 b3
+        if {$b0 < $cx + $width && $b2 > $cx && $b1 < $row_y + $height && $b3 > $row_y} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend places [list [expr {abs($cx - $x) + abs($row_y - $y)}] $cx $row_y [$row getOrient]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $places]
+}
+
+set moved {}
+if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
+  set tech [ord::get_db_tech]
+  set margin [expr {2 * [[$tech findLayer M3] getPitch]}]
+  set near 500
+  foreach mark [supply_marks [file rootname $::env(GIM_ECO_IN)]_drc.rpt] {
+    lassign $mark net box
+    lassign $box x0 y0 x1 y1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"
+          || [[$inst getMaster] getType] ne "CORE"} continue
+      set pin [$iterm getBBox]
+      if {[$pin xMax] < $x0 - $near || [$pin xMin] > $x1 + $near
+          || [$pin yMax] < $y0 - $near || [$pin yMin] > $y1 + $near} continue
+      set cell [$inst getBBox]
+      set stacks [stack_ranges [$cell yMin] [$cell yMax] $margin]
+      set pins [pin_ranges $inst]
+      if {![covered $pins $stacks 0]} continue
+      set places [free_places $inst $margin]
+      if {![llength $places]} {
+        error "eco: no free place near [$inst getName] keeps its pins clear of the supply vias"
+      }
+      lassign [$inst getLocation] x y
+      lassign [lindex $places 0] - nx ny orient
+      $inst setOrient $orient
+      $inst setLocation $nx $ny
+      lassign [$inst getLocation] nx ny
+      puts "eco: [$inst getName] moved from ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) to ([expr {$nx / 1000.0}], [expr {$ny / 1000.0}]) um, clear of the supply vias"
+      dict set moved [$inst getName] 1
+      foreach pin [$inst getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || [$pin_net isSpecial] || [$pin_net getSigType] in {POWER GROUND}} continue
+        release $pin_net
+        incr released
+      }
+    }
+  }
+}
+if {[dict size $moved]} {
+  check_placement -verbose
+}
+puts "eco: [dict size $moved] cells moved off supply vias"
+
 set open 0
 set held {}
 set routed {}
