@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+source [file dirname [info script]]/eco_wires.tcl
 
 # one corner and one mode
 # With both corners loaded, the timer mixes the corners' latencies of hclk
@@ -474,6 +475,18 @@ foreach inst $touched {
     }
   }
 }
+# old wires of other nets that a new, resized or moved cell now lies under
+# The router holds these wires as fixed shapes and does not check them
+# against the cells: in signoff-fourth and signoff-fifth two ordering-table
+# flops, resized to SDFHx4 and moved by legalization, lay under the M2
+# wires of five other nets, which became four shorts in LVS that the
+# router's count did not show.
+set crossing [crossing_nets $block $touched]
+dict for {name cell} $crossing {
+  puts "eco: $mode $corner wire of $name lies over $cell"
+  lappend reroute $name
+}
+puts "eco: $mode $corner [dict size $crossing] nets cross the new, resized or moved cells"
 set nets [lsort -unique $reroute]
 set destroyed 0
 foreach name $nets {

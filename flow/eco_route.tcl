@@ -13,130 +13,25 @@ set block [ord::get_db_block]
 # the ordinary wire of a special net (signoff-third's ECO, which held nets
 # without that copy, had 633 shorts in LVS). Each held net's own wire is
 # detached for the run and attached again after, and the copy is removed.
-# The decoder gives a patch's rectangle only through arguments that Tcl
-# cannot pass, so the patches are read from the wire's codes: an opcode of
-# 14 (a rectangle) with its first offset, then three operands (11).
-proc wire_patches {net wire} {
-  set patches {}
-  set count [$wire length]
-  for {set index 0} {$index < $count} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) != 14} continue
-    set patch [list [$wire getData $index]]
-    for {set operand 1} {$operand <= 3} {incr operand} {
-      if {([$wire getOpcode [expr {$index + $operand}]] & 0x1f) != 11} {
-        error "eco: net [$net getName] has a patch whose offsets the copy does not read"
-      }
-      lappend patch [$wire getData [expr {$index + $operand}]]
+source [file dirname [info script]]/eco_wires.tcl
+
+# A held wire's copy in special wiring: its segments and patches as boxes,
+# its vias at their points.
+proc hold_sink {swire kind what where direction} {
+  if {$kind eq "box"} {
+    if {$direction eq ""} {
+      odb::dbSBox_create $swire $what {*}$where COREWIRE
+    } else {
+      odb::dbSBox_create $swire $what {*}$where COREWIRE $direction
     }
-    lappend patches $patch
+  } else {
+    odb::dbSBox_create $swire $what {*}$where COREWIRE
   }
-  return $patches
 }
 
 proc hold_wire {net wire} {
-  set tech [ord::get_db_tech]
   set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set width 0
-  set previous {}
-  set point {}
-  set shapes 0
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set previous {}
-      set point {}
-    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-        set extension [expr {$width / 2}]
-      } else {
-        lassign [$decoder getPoint_ext] x y extension
-      }
-      set point [list $x $y $extension]
-      if {[llength $previous]} {
-        lassign $previous x0 y0 e0
-        set half [expr {$width / 2}]
-        if {$y0 == $y && $x0 != $x} {
-          if {$x0 > $x} {
-            lassign [list $x $y $extension $x0 $y0 $e0] x0 y0 e0 x y extension
-          }
-          set box [list [expr {$x0 - $e0}] [expr {$y - $half}] [expr {$x + $extension}] [expr {$y - $half + $width}]]
-          set direction $odb::dbSBox_HORIZONTAL
-        } elseif {$x0 == $x && $y0 != $y} {
-          if {$y0 > $y} {
-            lassign [list $x $y $extension $x0 $y0 $e0] x0 y0 e0 x y extension
-          }
-          set box [list [expr {$x - $half}] [expr {$y0 - $e0}] [expr {$x - $half + $width}] [expr {$y + $extension}]]
-          set direction $odb::dbSBox_VERTICAL
-        } elseif {$x0 == $x && $y0 == $y} {
-          # a point repeated with another extension: the extensions run
-          # along the layer
-          if {[$layer getDirection] eq "HORIZONTAL"} {
-            set box [list [expr {$x - $e0}] [expr {$y - $half}] [expr {$x + $extension}] [expr {$y - $half + $width}]]
-            set direction $odb::dbSBox_HORIZONTAL
-          } else {
-            set box [list [expr {$x - $half}] [expr {$y - $e0}] [expr {$x - $half + $width}] [expr {$y + $extension}]]
-            set direction $odb::dbSBox_VERTICAL
-          }
-        } else {
-          error "eco: net [$net getName] has a segment that is not straight: $previous to $point"
-        }
-        if {$width % 2} {
-          error "eco: net [$net getName] has a wire of odd width $width on [$layer getName]"
-        }
-        odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction
-        incr shapes
-      }
-      set previous $point
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-      if {![llength $point]} {
-        error "eco: net [$net getName] has a via without a point"
-      }
-      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-      } else {
-        set via [$decoder getVia]
-      }
-      odb::dbSBox_create $swire $via [lindex $point 0] [lindex $point 1] COREWIRE
-      incr shapes
-      # the path goes on from the via on its other layer
-      if {[[$via getTopLayer] getName] eq [$layer getName]} {
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$via getTopLayer]
-      }
-      set width [$layer getWidth]
-      set previous $point
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      if {![llength $point]} {
-        error "eco: net [$net getName] has a patch without a point"
-      }
-      if {![info exists patches]} {
-        set patches [wire_patches $net $wire]
-      }
-      if {![llength $patches]} {
-        error "eco: net [$net getName] has more patches than its codes hold"
-      }
-      set patches [lassign $patches patch]
-      lassign $patch left bottom right top
-      lassign $point x y
-      odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}] COREWIRE
-      incr shapes
-    } elseif {$opcode != $odb::dbWireDecoder_ITERM && $opcode != $odb::dbWireDecoder_BTERM} {
-      error "eco: net [$net getName] has wire code $opcode, which the copy does not read"
-    }
-  }
-  if {[info exists patches] && [llength $patches]} {
-    error "eco: net [$net getName] has patches that its decoder did not give"
-  }
-  return $shapes
+  return [wire_shapes $net $wire [list hold_sink $swire]]
 }
 
 # The held wires keep the violations that the routed database already had
@@ -160,11 +55,20 @@ if {[file exists $route_report]} {
 # guide on every routing layer up to the top one, over its pins' bounding
 # box and two gcells around it.
 proc release {net} {
-  global block
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  pin_guides $net
+}
+
+# An open net without guides gets the same guides: the router leaves a net
+# without guides unrouted and counts no violation for it. The held nets
+# lose their guides in every round, so a net whose wire a repair session
+# destroyed after a route had none (4 nets after a func SS session on
+# signoff-fifth's routed ECO database).
+proc pin_guides {net} {
+  global block
   $net clearGuides
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -427,10 +331,41 @@ if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
 }
 if {[dict size $moved]} {
   check_placement -verbose
+  # the other nets' wires that a moved cell now lies under are released
+  set cells {}
+  dict for {name -} $moved {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    lappend cells [list [list [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] \
+      [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]] [cell_shapes $inst]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set boxes [net_boxes $net]
+    foreach cell $cells {
+      lassign $cell bbox shapes
+      lassign $bbox c0 c1 c2 c3
+      set near 0
+      foreach box $boxes {
+        lassign $box - b0 b1 b2 b3
+        if {$b0 < $c2 && $c0 < $b2 && $b1 < $c3 && $c1 < $b3} {
+          set near 1
+          break
+        }
+      }
+      if {$near && [conflicts [$net getName] $boxes $shapes]} {
+        puts "eco: wire of [$net getName] lies under a moved cell and is released"
+        release $net
+        incr released
+        break
+      }
+    }
+  }
 }
 puts "eco: [dict size $moved] cells moved off supply vias"
 
 set open 0
+set guided 0
 set held {}
 set routed {}
 set shapes 0
@@ -439,6 +374,10 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     incr open
+    if {![llength [$net getGuides]]} {
+      pin_guides $net
+      incr guided
+    }
     dict set routed [$net getName] 1
     continue
   }
@@ -448,7 +387,7 @@ foreach net [$block getNets] {
   $wire detach
   dict set held [$net getName] [list $net $wire]
 }
-puts "eco: $open nets to route, [dict size $held] routed nets held as special with $shapes shapes"
+puts "eco: $open nets to route ($guided without guides given guides over their pins), [dict size $held] routed nets held as special with $shapes shapes"
 
 # pin access
 # The new cells have no access points beside the routed ones, and on such
