@@ -129,8 +129,11 @@ ECO_RECORDS = $(foreach index,$(shell seq $(words $(ECO_SESSIONS))),$(REPORTS)/5
 # The route runs in rounds of one process each; a round that leaves
 # violations names the nets in them, which the next round routes again.
 ECO_ROUNDS = 4
+# After the route, setup at SS is repaired by threshold voltage alone, which
+# keeps the wires (flow/eco_vt.tcl), on at most this many cells.
+ECO_VT_LIMIT = 200
 
-$(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc
 	rm -f $(REPORTS)/5_3_eco_[0-9]*.txt
 	input=$(RESULTS)/5_2_route.odb; records=; index=0; \
 	for session in $(ECO_SESSIONS); do \
@@ -148,7 +151,7 @@ $(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl constraints/
 	  input=$$output; records="$$records $$record"; \
 	done
 
-$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc
+$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc
 	input=$(ECO_LAST); release=; round=1; \
 	while true; do \
 	  output=$(RESULTS)/5_3_eco_route_$$round.odb; \
@@ -158,7 +161,10 @@ $(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl constraints/
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: violations left after $(ECO_ROUNDS) rounds"; exit 1; fi; \
 	  release=$(RESULTS)/5_3_eco_route_$$round.release; input=$$output; round=$$((round + 1)); \
 	done; \
-	mv $$output $(RESULTS)/5_3_eco_routed.odb; mv $(RESULTS)/5_3_eco_route_$$round.spef $(RESULTS)/5_3_eco_routed.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_3_eco_vt GIM_ECO_IN=$$output \
+	  GIM_ECO_OUT=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) GIM_ECO_VT_LIMIT=$(ECO_VT_LIMIT) || exit 1; \
+	cp $(RESULTS)/5_3_eco_route_$$round.spef $(RESULTS)/5_3_eco_routed.spef
 	status=0; checks=; \
 	for session in $(ECO_CHECKS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
