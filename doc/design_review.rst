@@ -555,3 +555,63 @@ through in the same way. Each row gives the run that showed the case.
        signoff-fourth: 51, 1 and 1 violations after three rounds, and 7
        shorts in sign-off's LVS against 633 (open: the router's own count
        missed six of them, not traced; runs/signoff-fourth)
+   * - R10
+     - The DRC markers (26,121 V1.M2.EN.2, 3,033 M3.S.6, 644 M2.S.6), the
+       routing check's corner spacing markers, the 27 shapes missing from
+       the GDS and part of the LVS shorts of signoff-third and
+       signoff-fourth, taken there for faults of the flow's route: the
+       ECO's sessions extracted their input's parasitics and then wrote
+       their database from the same session, and ``extract_parasitics``
+       rewrites the routed wires in memory.
+     - serious
+     - Each session's parasitics are extracted by flow/extract.tcl in a
+       process of its own that writes no database; a session refuses to
+       extract.
+     - the router's checker in a box of 10 x 14 um: one marker on
+       5_2_route and on the first session's database, 26,759 on the
+       second session's, and the same count after an extraction and write
+       of the first session's database alone; signoff-fifth: sign-off's
+       drc check passes every rule, and LVS finds no missing shape
+       (runs/signoff-fifth)
+   * - R11
+     - hold31910, a hold cell of the func FF session, lies with its output
+       pin under the VDD via stack of an M5 strap: the router reached the
+       pin only through the stack's M3 pad, a short with VDD in every
+       round (signoff-fourth and signoff-fifth).
+     - moderate
+     - A round reads the last round's report; a cell whose signal pin is
+       named with a supply net and lies within two M3 pitches of a supply
+       via onto M3 moves to the nearest free site clear of the vias on its
+       row or two rows either side, and its nets and every net whose wire
+       it now lies under are released.
+     - signoff-fifth's third round: hold31910 moved 1.134 um along its
+       row and the round ended with no violation (runs/signoff-fifth)
+   * - R12
+     - Four LVS shorts in signoff-fifth (five of the seven in
+       signoff-fourth) that the router's count did not show: two
+       ordering-table flops, resized to SDFHx4 and moved a row by the
+       func SS session's legalization, and one more cell lay under the M2
+       wires of other nets, which the route held as fixed shapes, and the
+       router does not check fixed shapes against cells.
+     - serious
+     - Each session finds the signal nets whose wires come within spacing
+       of a new, resized or moved cell's obstructions or other nets' pins
+       (flow/eco_wires.tcl, candidates from the nets' guides) and destroys
+       them with the wires of the cells' own nets.
+     - on signoff-fifth's last session database the search named 7 nets
+       over 887 changed cells, among them every net of the four shorts;
+       the route and LVS with the change: runs/signoff-fifth
+   * - R13
+     - Setup at SS in func: the walker path (u_ord/walk_next[5] to
+       pick1_has) read +24.8 ps on the sessions' estimates and -13.7 ps
+       on the routed ECO database of signoff-fifth (-4.9 ps in
+       signoff-fourth): the route lays some reopened nets longer than the
+       placement's estimate.
+     - serious
+     - After the route, flow/eco_vt.tcl swaps the RVT and LVT cells of the
+       worst path to their SLVT twins (the same layout but for the
+       implant), path by path until setup holds the ECO's margin; no wire
+       changes. A second repair session with sizing and buffering was
+       tried and dropped: +14.0 ps on its estimates, -35.4 ps once routed.
+     - on signoff-fifth's routed ECO database: 33 cells swapped, -13.7 to
+       +10.7 ps, and the ECO's four checks pass (runs/signoff-fifth)

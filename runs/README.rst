@@ -183,6 +183,20 @@ cells, taps and macros over the core.
        LVS shorts; DRC markers as in signoff-third
      - 19,052
      - 61.4% (global route)
+   * - signoff-fifth
+     - 74cc166 (RTL), 0b3e91e
+     - 6_final, sign-off (extracted)
+     - met at SS
+     - -13.7 (func, SS) / (3 endpoints)
+     - met, met
+     - met
+     - +4.3 (FF); sign-off's hold met
+     - none
+     - the ECO's rounds ended clean; 4 LVS shorts and 9 routing markers at
+       two moved flops, 1 corner spacing marker from the flow's route; no
+       DRC marker
+     - 19,104
+     - 61.5% (sign-off)
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -275,11 +289,15 @@ run, with the ECO in ``make final``; its timing closed, and its ECO's route
 shorted the layout. signoff-fourth is the closing run with the ECO's route
 in rounds over held special wiring and the estimates of the ECO's own nets;
 it took the shorts from 633 to 7 and the slew misses to none, and missed
-setup by 4.9 ps at SS. The RTL of a482288 was synthesized with
+setup by 4.9 ps at SS. signoff-fifth, with each ECO session's parasitics
+extracted apart, showed that the DRC markers and most routing markers of
+the two runs before it were the ECO sessions' doing (they wrote their
+databases after an extraction that rewrites the wires), left 4 shorts at
+two flops that the ECO moved, and missed setup by 13.7 ps at SS. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
-um for place-final. The picture shows the final block of signoff-fourth, with
+um for place-final. The picture shows the final block of signoff-fifth, with
 cells and fill in blue, the macros in grey, soft blockages in orange, supply
 straps in violet, pins in red, and the clock tree's buffers and gates in
 orange with a line to each cell that they drive.

@@ -292,3 +292,23 @@ clock_check.tcl fails on it as it should.
    * - delay cells for hold
      - 7,381 in the flow and 886 in the ECO
      - 7,381 in the flow and 798 in the ECO
+
+Correction (after signoff-fifth)
+================================
+
+The DRC markers, the routing check's corner spacing markers and the 27
+shapes missing from the GDS did not come from the flow's route, as this
+record said. The ECO's sessions from the second on extracted their input's
+parasitics and wrote their own database from the same session, and
+``extract_parasitics`` rewrites the routed wires in memory: in a box of 10
+by 14 um the router's checker found one marker on 5_2_route.odb and on the
+first session's database, and 26,759 on the second session's, the count
+that an extraction and write of the first session's database alone
+reproduced (design review R10). With the extraction in a process of its
+own, signoff-fifth's drc check passed every rule and its LVS found no
+missing shape. Of the seven shorts, the one with VDD was a hold cell under
+a supply via stack (R11), and the shorts through the flops
+``u_ord/rel_tag0[0]`` and with ``u_ord/net22883`` came from cells that the
+func SS session resized and legalization moved under other nets' wires
+(R12); the two with the lclk trunk did not recur in signoff-fifth, whose
+wires were not rewritten, and were not traced further.

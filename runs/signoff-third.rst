@@ -304,3 +304,13 @@ report in shift.
    * - routing faults, LVS, DRC
      - 3 faults, 4 markers at the lclk pin
      - the flow's route clean; the ECO's route shorted (633 shorts)
+
+Correction (after signoff-fifth)
+================================
+
+The corner spacing and enclosure markers named above were not all the
+route's doing: this run's ECO sessions extracted their input's parasitics
+and wrote their own database from the same session, which rewrites the
+routed wires (design review R10, runs/signoff-fourth). The 27 shapes
+missing from the GDS and most DRC markers came from that; the 633 shorts
+from the route drawn across held wires stand as found (R9).
