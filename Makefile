@@ -151,7 +151,7 @@ $(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/extra
 	  input=$$output; records="$$records $$record"; \
 	done
 
-$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc
+$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_vt.tcl flow/eco_release.txt constraints/func.sdc constraints/shift.sdc
 	input=$(ECO_LAST); release=; round=1; \
 	while true; do \
 	  output=$(RESULTS)/5_3_eco_route_$$round.odb; \

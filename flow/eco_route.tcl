@@ -149,6 +149,40 @@ if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
 }
 puts "eco: $released nets released from the last round"
 
+# violations that the router left without reporting them
+# The flow's route ended with no violation, yet the router's checker finds
+# a corner spacing on M3 (0.020 um, convex corners) between the V2 landing
+# of net23826 and the V3 landing of u_wdb/bank[1].ram/_066_ at
+# (74.403, 19.907) um, 18 by 11 nm apart, in sign-off's routing check of
+# signoff-fifth and in a check of that run's 5_2_route alone. A check of
+# the whole block by the router's checker cannot stand in: on 5_2_route it
+# reported 2,245 markers, most of them where its regions cut a wire (a
+# strip of 24 um gave 157), took 23 minutes and 48 GB. The nets of such
+# violations are listed, one per line with its reason, in
+# flow/eco_release.txt, and the first round releases them (those that the
+# database holds with a wire), so that the router lays them again and
+# checks them as its own.
+if {!([info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne "")} {
+  set stream [open [file dirname [info script]]/eco_release.txt]
+  set listed 0
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set name [lindex [split $line] 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: flow/eco_release.txt lists net $name, which the database does not hold"
+    }
+    incr listed
+    if {[$net getWire] eq "NULL"} continue
+    puts "eco: $name released, as flow/eco_release.txt lists it"
+    release $net
+    incr released
+  }
+  close $stream
+  puts "eco: $listed nets listed for release, $released released"
+}
+
 # cells whose pins a supply via stack covers
 # hold31910, a hold cell of the func FF session, lies with its output pin
 # under the VDD via stack of an M5 strap in signoff-fourth and
