@@ -128,6 +128,9 @@ ECO_LAST = $(RESULTS)/5_3_eco_$(words $(ECO_SESSIONS))_$(subst :,_,$(lastword $(
 ECO_RECORDS = $(foreach index,$(shell seq $(words $(ECO_SESSIONS))),$(REPORTS)/5_3_eco_$(index)_$(subst :,_,$(word $(index),$(ECO_SESSIONS))).txt)
 # The route runs in rounds of one process each; a round that leaves
 # violations names the nets in them, which the next round routes again.
+# Then the nets of flow/eco_release.txt, violations that the router left
+# in the flow's route without reporting them, are routed again in a round
+# of their own, each kept out of its listed box.
 ECO_ROUNDS = 4
 # After the route, setup at SS is repaired by threshold voltage alone, which
 # keeps the wires (flow/eco_vt.tcl), on at most this many cells.
@@ -161,10 +164,16 @@ $(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wir
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: violations left after $(ECO_ROUNDS) rounds"; exit 1; fi; \
 	  release=$(RESULTS)/5_3_eco_route_$$round.release; input=$$output; round=$$((round + 1)); \
 	done; \
+	if grep -q '^[^#[:space:]]' flow/eco_release.txt; then \
+	  $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_listed \
+	    GIM_ECO_IN=$$output GIM_ECO_OUT=$(RESULTS)/5_3_eco_route_listed.odb GIM_ECO_LISTED=$(CURDIR)/flow/eco_release.txt || exit 1; \
+	  if [ -f $(RESULTS)/5_3_eco_route_listed.release ]; then echo "eco: the round of the listed nets left violations"; exit 1; fi; \
+	  output=$(RESULTS)/5_3_eco_route_listed.odb; \
+	fi; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_3_eco_vt GIM_ECO_IN=$$output \
 	  GIM_ECO_OUT=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	  GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) GIM_ECO_VT_LIMIT=$(ECO_VT_LIMIT) || exit 1; \
-	cp $(RESULTS)/5_3_eco_route_$$round.spef $(RESULTS)/5_3_eco_routed.spef
+	cp $${output%.odb}.spef $(RESULTS)/5_3_eco_routed.spef
 	status=0; checks=; \
 	for session in $(ECO_CHECKS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \

@@ -157,30 +157,43 @@ puts "eco: $released nets released from the last round"
 # signoff-fifth and in a check of that run's 5_2_route alone. A check of
 # the whole block by the router's checker cannot stand in: on 5_2_route it
 # reported 2,245 markers, most of them where its regions cut a wire (a
-# strip of 24 um gave 157), took 23 minutes and 48 GB. The nets of such
-# violations are listed, one per line with its reason, in
-# flow/eco_release.txt, and the first round releases them (those that the
-# database holds with a wire), so that the router lays them again and
-# checks them as its own.
-if {!([info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne "")} {
-  set stream [open [file dirname [info script]]/eco_release.txt]
-  set listed 0
+# strip of 24 um gave 157), took 23 minutes and 48 GB. Nor does routing
+# the net again help: the first round of signoff-sixth released _066_, and
+# the router laid it as before, with the marker. Such violations are listed
+# in flow/eco_release.txt, each as the net to route again, a layer and a
+# box (um) that its route must keep out of, and the reason. The Makefile
+# runs a round of its own for them after the others (GIM_ECO_LISTED): each
+# listed net is released, and an obstruction over its box, there only
+# while the router runs, makes the router lay the net elsewhere and check
+# it as its own.
+set keepouts {}
+if {[info exists ::env(GIM_ECO_LISTED)] && $::env(GIM_ECO_LISTED) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $::env(GIM_ECO_LISTED)]
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    set name [lindex [split $line] 0]
+    if {![regexp {^(\S+)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\S} $line -> name layer_name x0 y0 x1 y1]} {
+      error "eco: $::env(GIM_ECO_LISTED) has a line that is not a net, a layer, a box and a reason: $line"
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco: flow/eco_release.txt lists net $name, which the database does not hold"
+      error "eco: $::env(GIM_ECO_LISTED) lists net $name, which the database does not hold"
     }
-    incr listed
-    if {[$net getWire] eq "NULL"} continue
-    puts "eco: $name released, as flow/eco_release.txt lists it"
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: $::env(GIM_ECO_LISTED) names layer $layer_name, which the technology does not hold"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    puts "eco: $name released, its route kept out of $layer_name ($x0, $y0) - ($x1, $y1) um, as the list asks"
     release $net
     incr released
   }
   close $stream
-  puts "eco: $listed nets listed for release, $released released"
+  if {![llength $keepouts]} {
+    error "eco: $::env(GIM_ECO_LISTED) lists no net"
+  }
 }
 
 # cells whose pins a supply via stack covers
@@ -462,6 +475,9 @@ file delete $drc_report [file rootname $::env(GIM_ECO_OUT)].release
 puts "eco: access points of [clear_pin_access $block] masters cleared"
 detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
 set violations [detailed_route_num_drvs]
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 set named {}
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
