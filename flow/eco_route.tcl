@@ -161,37 +161,52 @@ puts "eco: $released nets released from the last round"
 # the net again help: the first round of signoff-sixth released _066_, and
 # the router laid it as before, with the marker. Such violations are listed
 # in flow/eco_release.txt, each as the net to route again, a layer and a
-# box (um) that its route must keep out of, and the reason. The Makefile
-# runs a round of its own for them after the others (GIM_ECO_LISTED): each
-# listed net is released, and an obstruction over its box, there only
-# while the router runs, makes the router lay the net elsewhere and check
-# it as its own.
+# box (um) that its route must keep out of, or '-', and the reason. The
+# Makefile runs a round of its own for them after the others
+# (GIM_ECO_LISTED): each listed net is released, and an obstruction over
+# its box, there only while the router runs, makes the router lay the net
+# elsewhere and check it as its own. A net listed without a box is one
+# whose held wire the router did not check against a cell: the end-of-line
+# keep-out of u_ord/net22930's M2 wire at the flop u_ord/rel_tag0[0],
+# which the func SS session resized and moved, lies wider than the
+# spacing by which each session finds the wires under its changed cells
+# (sign-off's routing check of signoff-sixth, 4 markers).
 set keepouts {}
+set listed 0
 if {[info exists ::env(GIM_ECO_LISTED)] && $::env(GIM_ECO_LISTED) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
   set stream [open $::env(GIM_ECO_LISTED)]
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {![regexp {^(\S+)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\S} $line -> name layer_name x0 y0 x1 y1]} {
-      error "eco: $::env(GIM_ECO_LISTED) has a line that is not a net, a layer, a box and a reason: $line"
+    if {[regexp {^(\S+)\s+-\s+\S} $line -> name]} {
+      set box {}
+    } elseif {![regexp {^(\S+)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\S} $line -> name layer_name x0 y0 x1 y1]} {
+      error "eco: $::env(GIM_ECO_LISTED) has a line that is not a net, a layer and a box or '-', and a reason: $line"
+    } else {
+      set box [list $layer_name $x0 $y0 $x1 $y1]
     }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: $::env(GIM_ECO_LISTED) lists net $name, which the database does not hold"
     }
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "eco: $::env(GIM_ECO_LISTED) names layer $layer_name, which the technology does not hold"
+    if {[llength $box]} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "eco: $::env(GIM_ECO_LISTED) names layer $layer_name, which the technology does not hold"
+      }
+      lappend keepouts [odb::dbObstruction_create $block $layer \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      puts "eco: $name released, its route kept out of $layer_name ($x0, $y0) - ($x1, $y1) um, as the list asks"
+    } else {
+      puts "eco: $name released, as the list asks"
     }
-    lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    puts "eco: $name released, its route kept out of $layer_name ($x0, $y0) - ($x1, $y1) um, as the list asks"
     release $net
     incr released
+    incr listed
   }
   close $stream
-  if {![llength $keepouts]} {
+  if {!$listed} {
     error "eco: $::env(GIM_ECO_LISTED) lists no net"
   }
 }
