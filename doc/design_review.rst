@@ -615,3 +615,32 @@ through in the same way. Each row gives the run that showed the case.
        tried and dropped: +14.0 ps on its estimates, -35.4 ps once routed.
      - on signoff-fifth's routed ECO database: 33 cells swapped, -13.7 to
        +10.7 ps, and the ECO's four checks pass (runs/signoff-fifth)
+   * - R14
+     - Routing markers that no router count showed. One corner spacing on
+       M3 (0.020 um between convex corners) in signoff-fifth, between the
+       V3 landing of u_wdb/bank[1].ram/_066_ and the V2 landing of
+       net23826, 18 by 11 nm apart at (74.403, 19.907) um: the flow's
+       route ended with no violation, and the router's checker finds the
+       marker on its database alone. Four end-of-line markers on M2 in
+       signoff-sixth between the held wire of u_ord/net22930 and the flop
+       u_ord/rel_tag0[0], which the func SS session resized and moved: the
+       line end lies within the end-of-line keep-out (0.025 um) but not
+       within the spacing by which each session finds the wires under its
+       changed cells (R12), and the router does not check held wires
+       against cells.
+     - moderate
+     - The ECO routes the nets of flow/eco_release.txt again in a round of
+       its own after the others, each kept out of a listed box by an
+       obstruction that lives only while the router runs, or with no box.
+       Routing _066_ again without the box gave the same route and the
+       same marker (signoff-sixth's first round). A check of the whole
+       block by the router's checker was tried as a finder and dropped:
+       2,245 markers on 5_2_route, most where its regions cut a wire, in
+       23 minutes and 48 GB. Open: the list names nets of this layout; a
+       change upstream of the ECO needs it read again (a listed net that
+       the database does not hold stops the round), and the sessions'
+       search still uses the spacing, not the end-of-line keep-out.
+     - signoff-sixth: the first ``signoff run`` found no marker at _066_
+       and the 4 at the flop; after the listed round with both nets, the
+       routing check found none and the block signed off
+       (runs/signoff-sixth)

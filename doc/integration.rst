@@ -39,7 +39,7 @@ interface specification (section Clocks). Every proxy then divides in phase
 with its partners, whatever the order in which resets are released.
 
 .. list-table:: Insertion from the lclk pin and skew, routed block of run
-   signoff-third (ps, functional mode)
+   signoff-sixth (ps, functional mode)
    :header-rows: 1
 
    * - Corner
@@ -47,19 +47,19 @@ with its partners, whatever the order in which resets are released.
      - Skew lclk / hclk / qclk
      - lclk to hclk, to qclk
    * - SS
-     - 418.9 / 412.3 / 379.5
-     - 72.7 / 57.3 / 20.7
-     - 66.1, 60.1
+     - 418.9 / 413.8 / 380.0
+     - 72.8 / 58.5 / 20.6
+     - 67.6, 59.6
    * - TT
-     - 337.1 / 327.2 / 300.3
-     - 61.3 / 47.8 / 16.0
-     - 57.7, 52.7
+     - 337.1 / 328.4 / 300.8
+     - 61.4 / 48.8 / 16.0
+     - 57.5, 52.2
    * - FF
-     - 295.3 / 282.4 / 258.2
-     - 56.2 / 42.8 / 13.7
-     - 55.8, 50.8
+     - 295.3 / 283.5 / 258.6
+     - 56.2 / 43.7 / 13.6
+     - 55.6, 50.4
 
-pclk has its own pin, and its tree arrives 177 to 191 ps after it at TT.
+pclk has its own pin, and its tree arrives 178 to 191 ps after it at TT.
 These figures rest on extracted parasitics of the routed block and on the
 kit's cell views; the SRAM clock pins are estimates, because the macros have
 a typical view only.
@@ -138,9 +138,9 @@ designed to the specification's 3% static drop per rail, measured from those
 pins, so the drop of the chip grid down to them is not part of that budget.
 Signals are routed on M1 to M7 only, so M8 and above are free over the
 block. Sign-off's static analysis, fed at the seven M7 pins of each rail
-with the bench workload's activity, read 1.98% on VDD and 2.00% (14.0 mV)
-on VSS at 195.2 mW (run signoff-third); the macro power is the Liberty
-figure and an estimate.
+with the bench workload's activity, read 2.00% (14.0 mV) on the worst
+rail at 195.2 mW (run signoff-sixth; 1.98% on VDD and 2.00% on VSS in
+signoff-third); the macro power is the Liberty figure and an estimate.
 
 
 Hand-off views
@@ -278,7 +278,7 @@ the APB setup slack by -320 ps and the hold slack by +352 ps. The insertion
 from each clock pin is given instead in the library's comment and here.
 
 .. list-table:: Insertion from the clock pin, least, mean and most over the
-   registers, in ps (run signoff-third's final database, as the models
+   registers, in ps (run signoff-sixth's final database, as the models
    state it)
    :header-rows: 1
    :widths: 16 28 28 28
@@ -292,16 +292,16 @@ from each clock pin is given instead in the library's comment and here.
      - 79, 283, 309
      - 72, 249, 272
    * - hclk
-     - 322, 350, 375
-     - 255, 278, 299
-     - 220, 240, 260
+     - 322, 351, 376
+     - 255, 279, 301
+     - 220, 241, 261
    * - qclk
-     - 325, 337, 366
-     - 260, 268, 287
-     - 224, 231, 244
+     - 326, 337, 367
+     - 260, 269, 287
+     - 225, 232, 245
    * - pclk
-     - 229, 239, 245
-     - 177, 185, 191
+     - 229, 240, 246
+     - 178, 186, 191
      - 151, 157, 164
 
 The least lclk figure is that of the divider count at the end of the trunk,

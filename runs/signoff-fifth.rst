@@ -267,3 +267,13 @@ named above), its other sessions none, and its figures matched signoff-fifth's
 within 0.2 ps. Its route was held back while signoff-fifth's sign-off ran,
 for memory; its result is not in this record.
 
+
+Correction
+==========
+
+The shift setup figures given under Sign-off above (+1,962.3, +2,710.8 and
++3,142.7 ps) are not this run's: its report holds +811.1 ps at SS,
++1,068.6 at TT and +1,212.5 at FF, close to signoff-third's and
+signoff-fourth's. Where the wrong figures came from was not traced. The
+README of this run carried them too; signoff-sixth's record and README
+give the report's figures.
