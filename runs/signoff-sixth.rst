@@ -220,6 +220,21 @@ test-clock-check.
      - 419.0 ps
      - 418.9 ps
 
+Release bars on this run's results
+==================================
+
+``signoff run signoff/gim_proxy.toml -j 12 --release --out
+build/signoff/release-trial`` in the same clone after the make, with the
+figures that this run recorded (17:00 to 17:48), as a trial of the release
+bars, not the release:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS gim_proxy: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the run above.
+
 What this run does not show
 ===========================
 
