@@ -39,7 +39,7 @@ interface specification (section Clocks). Every proxy then divides in phase
 with its partners, whatever the order in which resets are released.
 
 .. list-table:: Insertion from the lclk pin and skew, routed block of run
-   signoff-sixth (ps, functional mode)
+   release-1.0, the same as signoff-sixth's (ps, functional mode)
    :header-rows: 1
 
    * - Corner
@@ -139,8 +139,8 @@ pins, so the drop of the chip grid down to them is not part of that budget.
 Signals are routed on M1 to M7 only, so M8 and above are free over the
 block. Sign-off's static analysis, fed at the seven M7 pins of each rail
 with the bench workload's activity, read 2.00% (14.0 mV) on the worst
-rail at 195.2 mW (run signoff-sixth; 1.98% on VDD and 2.00% on VSS in
-signoff-third); the macro power is the Liberty figure and an estimate.
+rail at 195.2 mW (run release-1.0, as in signoff-sixth: 1.98% on VDD and
+2.00% on VSS, both at u_wdb/bank[1].ram/u_rf); the macro power is the Liberty figure and an estimate.
 
 
 Hand-off views
@@ -278,8 +278,8 @@ the APB setup slack by -320 ps and the hold slack by +352 ps. The insertion
 from each clock pin is given instead in the library's comment and here.
 
 .. list-table:: Insertion from the clock pin, least, mean and most over the
-   registers, in ps (run signoff-sixth's final database, as the models
-   state it)
+   registers, in ps (run release-1.0's final database, as the models
+   state it; the same as signoff-sixth's)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -341,13 +341,14 @@ that arc.
 
 Every compared input agreed exactly with the flat block at both corners
 and in both modes. The outputs' late arcs were up to 11.1 ps pessimistic at
-SS and 5.6 ps at FF (12.3 and 5.6 ps in shift), because a lumped table rises
-with the load faster than the routed output does, and their early arcs
-were within 3.6 ps, on the early side. The table gives the functional
-model.
+SS and 5.4 ps at FF (the same in shift), because a lumped table rises with
+the load faster than the routed output does, and their early arcs were
+within 2.9 ps, on the early side. The table gives the functional model;
+its figures come from ``make views-check`` in run release-1.0 (signoff-first's
+read 11.1 and 5.6 ps, 12.3 and 5.6 in shift, and 3.6 ps early).
 
 .. list-table:: Functional model less flat block, slack in ps at the bare
-   boundary, margin 15 ps (run signoff-first's routed database)
+   boundary, margin 15 ps (run release-1.0's routed database)
    :header-rows: 1
    :widths: 24 8 10 14 14 14 14
 
@@ -375,10 +376,10 @@ model.
    * - ``lrx_ready``
      - out
      - lclk
-     - -8.4
-     - -3.6
-     - -4.8
-     - -1.7
+     - -9.9
+     - -1.2
+     - -5.3
+     - -0.6
    * - ``ltx_ready``
      - in
      - lclk
@@ -389,17 +390,17 @@ model.
    * - ``ltx_valid``
      - out
      - lclk
-     - -10.6
-     - -1.9
-     - -5.5
+     - -10.3
+     - -1.7
+     - -5.4
      - -0.9
    * - ``ltx_data[511]``
      - out
      - lclk
      - -11.1
-     - -1.1
-     - -4.9
-     - -0.7
+     - -1.6
+     - -5.4
+     - -0.8
    * - ``hreq_rd_credit[0]``
      - in
      - hclk
@@ -410,17 +411,17 @@ model.
    * - ``hreq_valid[0]``
      - out
      - hclk
-     - -10.9
+     - -8.3
+     - -2.9
+     - -4.7
      - -1.7
-     - -5.6
-     - -0.9
    * - ``hreq_data[1023]``
      - out
      - hclk
-     - -10.8
-     - -0.3
-     - -4.7
-     - -0.2
+     - -10.5
+     - -2.9
+     - -4.6
+     - -1.7
    * - ``hcpl_valid[0]``
      - in
      - hclk
@@ -439,9 +440,9 @@ model.
      - out
      - hclk
      - -9.7
-     - -1.8
-     - -5.2
-     - -0.8
+     - -1.9
+     - -5.3
+     - -0.9
    * - ``mgt_in_valid``
      - in
      - qclk
@@ -459,10 +460,10 @@ model.
    * - ``mgt_out_valid``
      - out
      - qclk
-     - -10.6
-     - -2.0
-     - -5.4
-     - -0.8
+     - -9.0
+     - -2.5
+     - -4.7
+     - -1.1
    * - ``apb_psel``
      - in
      - pclk
@@ -480,10 +481,10 @@ model.
    * - ``apb_prdata[0]``
      - out
      - pclk
-     - -10.1
+     - -10.3
      - -1.9
-     - -5.2
-     - -0.9
+     - -5.3
+     - -0.8
    * - ``scan_in[0]``
      - in
      - lclk
@@ -494,7 +495,7 @@ model.
    * - ``scan_out[0]``
      - out
      - lclk
-     - -10.1
-     - -1.8
+     - -10.3
+     - -2.0
      - -5.4
      - -0.9

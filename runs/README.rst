@@ -209,6 +209,18 @@ cells, taps and macros over the core.
      - none: LVS clean, no DRC or routing marker
      - 19,104
      - 61.5% (sign-off)
+   * - release-1.0
+     - 74cc166 (RTL), 0803a9b
+     - 6_final, sign-off (extracted)
+     - met at SS
+     - +20.1 (func, SS) / 0
+     - met, met
+     - met
+     - +4.2 (FF); sign-off's hold met
+     - none
+     - none: LVS clean, no DRC or routing marker
+     - 19,104
+     - 61.5% (sign-off)
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -308,12 +320,17 @@ databases after an extraction that rewrites the wires), left 4 shorts at
 two flops that the ECO moved, and missed setup by 13.7 ps at SS. signoff-sixth,
 with the ECO's rerouting of wires under changed cells, its SLVT swap after
 the route and its round for listed nets, gave SIGNOFF PASS; part of its ECO
-ran by hand while the flow was fixed, as its record says. The RTL of a482288 was synthesized with
+ran by hand while the flow was fixed, as its record says. release-1.0 is
+the release: the whole ``make signoff`` from a clean checkout of 0803a9b
+with an empty build folder, nothing by hand, and ``signoff run --release``
+on its results; its flow repeated signoff-fourth's stages and its ECO
+sessions signoff-sixth's, and its sign-off figures are signoff-sixth's to
+the printed digit. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
-um for place-final. The picture shows the final block of signoff-sixth (the same picture as
-signoff-fifth's at this size), with
+um for place-final. The picture shows the final block of release-1.0 (at this size the same
+file, byte for byte, as signoff-sixth's and signoff-fifth's), with
 cells and fill in blue, the macros in grey, soft blockages in orange, supply
 straps in violet, pins in red, and the clock tree's buffers and gates in
 orange with a line to each cell that they drive.
