@@ -17,7 +17,8 @@ folder, ran ``make signoff SIGNOFF_ARGS=--record`` from 18:24 to 22:29
 (UTC, 2026-12-27): the whole flow from synthesis, the ECO with its route
 rounds, listed round and SLVT swap, the fill and final steps, the views,
 the own checks and ``signoff run`` with the record. Nothing was run by
-hand and no file of the clone was changed while it ran. Then, in the same
+hand, and no file of the clone changed while it ran but runs/signoff.csv,
+which the record rewrote. Then, in the same
 clone, ``signoff run signoff/gim_proxy.toml -j 12 --release --out
 build/signoff/release`` read the make's results and the figures that its
 record wrote to runs/signoff.csv (22:30 to 23:19).
@@ -26,7 +27,8 @@ The flow's stages repeated signoff-fourth's at their pinned thread counts:
 the global placement's last iteration (HPWL 875,091,507, overflow 0.194),
 the hold repair's worst slack (5.0 ps early, 301.9 ps late) and the global
 route's 1,420,153 um of wire are the same figures, and each of the ECO's
-seven sessions reported the same repairs and slack as signoff-sixth's. The
+seven sessions printed the same lines as signoff-sixth's (their logs'
+``eco`` lines compared). The
 ECO's route rounds differ from signoff-sixth's, whose first round also
 released u_wdb/bank[1].ram/_066_ and whose listed round ran by hand.
 
@@ -36,7 +38,7 @@ placement 5, clock tree 6, hold repair 4, global route 5, detailed route
 54, the ECO's seven sessions with their extractions 25, route rounds 28
 and 12, the listed round 3, the SLVT swap 1, the ECO's checks 2, fill and
 final report 6, views 13, ``signoff run`` 51 beside the own checks;
-4 h 5 min in all. The release run took 49.
+4 h 5 min in all. The release run took 49 minutes.
 
 ECO
 ===
