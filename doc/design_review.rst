@@ -644,3 +644,77 @@ through in the same way. Each row gives the run that showed the case.
        and the 4 at the flop; after the listed round with both nets, the
        routing check found none and the block signed off
        (runs/signoff-sixth)
+
+
+Release 1.1 change
+==================
+
+The functional ECO of release 1.1 changes the ordering table's follow slot
+(the gim_proxy plan, section Tracker and ordering table). The proposal was
+worked through before its RTL against the interface specification, the plan's
+section on the ordering table and the proposal alone, with these cases: a
+lone pick walk at each position of the chain, two enqueues and two releases
+in one hclk cycle, a link write while the walk is open, ``rst_n`` in
+mid-walk, and the walker path. 32 cases were found sound and two faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Release 1.0 on workload seed 16: completions of tags 138 (a head)
+       and 26 are taken at one hclk edge, 138 is the only pick at the next
+       and leaves with 26, and 142 goes to follow slot 0 without its
+       successor. At the edge after, 142 leaves alone in lane 0 while 2 is
+       done, and the rest of a done chain leaves one tag per edge. The same
+       gap follows a follow walk. 54 of seeds 0 to 199 lose lanes this way
+       (R4).
+     - moderate
+     - Follow slot 0 holds its tag's successor after a pick walk and after
+       a follow walk, read by a successor lookup of its own two steps
+       ahead of ``pick0_succ`` or ``follow_next``, as the walker reads.
+       Every other load of slot 0 is a tag that is not done at the next
+       edge, so the known flags and the lookup behind them go. No register
+       is added and ``follow_known[1:0]`` is removed.
+     - the order run's lone pick chain (eight completions taken two per
+       edge must leave within 9 lclk cycles; release 1.0 takes 13), the
+       workload at seeds 34, 16 and 38 with the exact rate, and all of
+       seeds 0 to 199 at 100.000% (``make eco-seeds``); the ordering model
+       with the check that no completion free to leave waits beside an
+       empty lane, which its known-bad variant of release 1.0 fails
+       (``make eco-model``; runs/ordering-eco)
+   * - R16
+     - The new lookup paths are deeper than the path that was worst at
+       placement in release 1.0 (+118.0 ps, ``follow_tag0`` to
+       ``follow_tag2``): ``follow_next`` drives a 9-bit successor lookup
+       whose result indexes the second, then three multiplexers lead to
+       ``follow_next``. After routing the walker lost 132.6 ps against its
+       placement estimate, so a new path at or below +118.0 ps on the
+       estimate would miss setup at SS unless repaired.
+     - serious
+     - Measured, not fixed: the kept change reads +101.1 ps on the
+       placement estimate (28 levels, ``follow_next[1]`` to itself), the
+       walker +112.0 ps. A shared lookup behind an and-or index read
+       +16.4 ps, and handing the chain to the walker +82.6 ps with the
+       walker at +89.4, and both changed the walker's fan-in. The target
+       of 10% of the hclk period (200 ps) on the estimate is missed by
+       every attempt, and release 1.0 itself read +118.0 there. Open.
+     - placement of the patched RTL, three attempts (runs/ordering-eco);
+       setup at SS after the ECO's repair and route in its sign-off
+   * - R17
+     - The proposal's bench case of eight failing requests back to back
+       fails on either release if the requests are writes: a write takes
+       five ingress slots, so eight arrive over more than 11 lclk cycles
+       and the completions can leave no faster.
+     - lesser
+     - The bench's case holds eight write completions at the core and
+       returns them in order two per hclk edge, first from eight sources
+       and then from one, so the ingress rate plays no part.
+     - the order run on release 1.0 (13 cycles, fails) and on the change
+       (passes)

@@ -168,6 +168,22 @@ before this RTL is written. One model holds the messages. The other follows
 the ordering pipeline cycle by cycle, with allocation, gearbox staging and
 enqueue as separate steps and a completion allowed in each.
 
+Release 1.1 changes the follow slot by a functional ECO on release 1.0's
+routed block (the RTL change is eco/rtl.patch). In release 1.0 a tag left in
+follow slot 0 after a walk from a lone pick, or after a follow walk, had no
+successor in flops, because that successor lay three lookups from the pick
+tag, so the tag left alone even when its successor was done (design review
+R4, R15). In release 1.1 slot 0 takes such a tag with its successor, read by
+a successor lookup of its own two steps ahead of ``pick0_succ`` or
+``follow_next``, as the walker reads, and a chain that starts from a lone
+head leaves two tags at every edge. Every other tag that enters slot 0 is
+not done at the next edge and can only become a head, so the slot no longer
+keeps a flag for a known successor. A follow slot takes a lane only on a done
+flag set at an earlier edge, never on a completion taken at the same edge.
+The change adds 4,370 cells to the ordering table and no register, and its
+lookup is the hclk path with the least margin on the placement estimate
+(+101.1 ps at SS, design review R16).
+
 
 Memories
 ========

@@ -221,6 +221,18 @@ cells, taps and macros over the core.
      - none: LVS clean, no DRC or routing marker
      - 19,104
      - 61.5% (sign-off)
+   * - ordering-eco
+     - v1.0 with eco/rtl.patch
+     - 3_place (variant eco_rtl)
+     - +79.0 / 0
+     - +101.1 / 0
+     - 221.6, 789.0
+     - 1,020.3
+     - 9.9
+     - 1.46%
+     - not routed
+     - 17,993
+     - 58.3%
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -325,7 +337,10 @@ the release: the whole ``make signoff`` from a clean checkout of 0803a9b
 with an empty build folder, nothing by hand, and ``signoff run --release``
 on its results; its flow repeated signoff-fourth's stages and its ECO
 sessions signoff-sixth's, and its sign-off figures are signoff-sixth's to
-the printed digit. The RTL of a482288 was synthesized with
+the printed digit. ordering-eco takes release 1.1's change to the ordering
+table (eco/rtl.patch on v1.0's RTL) through placement, with release 1.0's
+settings, and records the ECO flow's first trials on release 1.0's final
+database. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
