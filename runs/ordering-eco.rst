@@ -210,9 +210,40 @@ ps with 1,988 cells; 9,626 cells were legalized within 12.5 um of their
 fan-in and no other cell moved. No flop was added, so the clocks are
 unchanged. The route opened 13,792 nets (about 417,000 um of global route)
 and, with every other wire held, its first detailed pass stood at 165,644
-violations at 80% after 15 minutes (25 GB at 6 threads) and was stopped:
-the ordering band's tracks are taken by release 1.0's wires. The ECO has no
-routed database yet, and frozen, equiv and the checks have not run on it.
+violations at 80% after 15 minutes (25 GB at 6 threads) and was stopped.
+
+A second route reopened every signal net with a pin in the new cells'
+bounding box grown by three gcells, (0.45, 152.73) to (144.38, 294.39) um:
+83,165 nets, 73,537 of them with wires destroyed, clock and supply nets
+held. Global route left 2,295 of overflow (47,806 with the touched nets
+alone), but the detailed route did not converge either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+     - Memory
+   * - first
+     - 182,848
+     - 30.3
+     - 33.4 GB, peak 36.1
+   * - second, at 60%
+     - 171,571
+     - 23.0
+     - 37.6 GB
+
+Release 1.0's own route went from 65,283 after its first pass to 13,892
+after its second, so the run was stopped. The cause lies in the placement,
+not in the held wires: over 10 by 10 um bins of the top half, release 1.0's
+densest bin holds 68.5% cells, while after the ECO's placement 16 bins are
+above 75% and the worst reach 94.5%, 91.8% and 91.7%, all within x 30 to
+90 um and y 200 to 250 um, where the new cells filled the gaps of the
+removed fill cells beside their fan-in (at most 12.5 um away). The next
+attempt spreads the new cells under a density bound before the route, with
+only the touched nets open. The ECO has no routed database yet, and frozen,
+equiv and the checks have not run on it.
 
 Not run
 =======
