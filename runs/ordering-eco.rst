@@ -240,10 +240,20 @@ not in the held wires: over 10 by 10 um bins of the top half, release 1.0's
 densest bin holds 68.5% cells, while after the ECO's placement 16 bins are
 above 75% and the worst reach 94.5%, 91.8% and 91.7%, all within x 30 to
 90 um and y 200 to 250 um, where the new cells filled the gaps of the
-removed fill cells beside their fan-in (at most 12.5 um away). The next
-attempt spreads the new cells under a density bound before the route, with
-only the touched nets open. The ECO has no routed database yet, and frozen,
-equiv and the checks have not run on it.
+removed fill cells beside their fan-in (at most 12.5 um away).
+
+A trial judged at global route spread the new cells bin by bin under a
+bound of 70% of each 10 by 10 um bin's row area, to the nearest bin with
+room, before the legalizer (2,686 cells moved, the others held). No bin of
+the top half stayed over 75% (worst 72.5%), but with the 11,804 touched
+nets open the global route grew from 47,806 to 83,505 of overflow and from
+416,923 to 624,046 um, and setup at SS on the placement's estimate from
+-86.5 ps (8 endpoints, all ``follow_next``) to -980.5 ps: the cells moved up
+to 44.3 um from the fan-in for which the repair had buffered and sized them.
+The trial was not kept. Spreading by wire length (the global placer with
+every other cell fixed) and repairing after the spread are untried. The ECO
+has no routed database yet, and frozen, equiv and the checks have not run
+on it.
 
 Not run
 =======
