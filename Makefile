@@ -415,6 +415,3 @@ FORCE:
 
 clean-flow:
 	rm -rf $(WORK)
-
-# the functional ECO on release 1.0 and release 1.1
-include $(sort $(wildcard eco/*.mk))

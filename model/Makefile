@@ -6,7 +6,7 @@ TIME_LIMIT = 300
 
 CONFIGS = gim_msg gim_order gim_order_one_slot
 MUTANTS = gim_msg_free_at_release gim_order_count_at_enqueue gim_order_link_released gim_order_stale_last \
-          gim_order_one_slot_no_mask
+          gim_order_one_slot_no_mask gim_order_one_slot_follow_unknown
 
 .PHONY: all mutants clean
 .SECONDARY:
@@ -55,6 +55,13 @@ $(BUILD)/gim_order_one_slot_no_mask.m: gim_order.m
 	    -e 's/^  SPARE_MASK: true;/  SPARE_MASK: false;/' $< > $@
 	grep -q '^  NUM_TAG: 4;' $@
 	grep -q '^  SPARE_MASK: false;' $@
+
+$(BUILD)/gim_order_one_slot_follow_unknown.m: gim_order.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  NUM_SLOT: 2;/  NUM_SLOT: 1;/' -e 's/^  NUM_TAG: 3;/  NUM_TAG: 4;/' \
+	    -e 's/^  MUTANT: 0;/  MUTANT: 4;/' $< > $@
+	grep -q '^  NUM_TAG: 4;' $@
+	grep -q '^  MUTANT: 4;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<

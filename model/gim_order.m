@@ -18,7 +18,9 @@ const
   -- 0 is the design; the others are known-bad variants that must fail:
   -- 1 counts a request into its slot at enqueue instead of at allocation,
   -- 2 links behind a predecessor that is released in the same hclk cycle,
-  -- 3 links behind the slot's last tag even when the slot was idle
+  -- 3 links behind the slot's last tag even when the slot was idle,
+  -- 4 leaves the successor of the follow slot unknown after a walk from a
+  --   lone pick or a lone follow tag, so that tag later leaves alone
   MUTANT: 0;
 
   -- false counts a matched slot that went idle as a spare, which must fail
@@ -65,11 +67,16 @@ type
     last: tag_t;
   end;
 
+  -- done counts a completion taken at the coming hclk edge, and settled only
+  -- one taken at an earlier edge, as the done flag of gim_ord does
   order_entry_t: record
     live: boolean;
     head: boolean;
     fresh: boolean;
+    known: boolean;
+    entered: boolean;
     done: boolean;
+    settled: boolean;
     has_succ: boolean;
     succ: tag_t;
   end;
@@ -155,7 +162,10 @@ begin
   e.live := false;
   e.head := false;
   e.fresh := false;
+  e.known := false;
+  e.entered := false;
   e.done := false;
+  e.settled := false;
   e.has_succ := false;
   undefine e.succ;
 end;
@@ -226,6 +236,7 @@ var n: tag_t;
 begin
   n := e.tag;
   s.ord[n].live := true;
+  s.ord[n].entered := true;
   if e.err then s.ord[n].done := true; endif;
   if MUTANT = 1 then s.slot[s.ghost[n].slot].count := s.slot[s.ghost[n].slot].count + 1; endif;
 
@@ -254,8 +265,9 @@ end;
 
 -- the successor of the lane-0 tag is kept by the walker when it is done,
 -- every other successor that is not released becomes a fresh head, which
--- can fill a free lane at the next edge
-procedure follow(var s: state_t; old: state_t; t: tag_t; keep: boolean);
+-- can fill a free lane at the next edge. A fresh head is known when its
+-- follow slot holds its successor in flops.
+procedure follow(var s: state_t; old: state_t; t: tag_t; keep: boolean; known: boolean);
 var n: tag_t;
 begin
   if old.ord[t].has_succ then
@@ -268,6 +280,7 @@ begin
     else
       s.ord[n].head := true;
       s.ord[n].fresh := true;
+      s.ord[n].known := known;
     endif;
   endif;
 end;
@@ -282,9 +295,25 @@ end;
 function fresh_done(old: state_t): tag_or_none_t;
 begin
   for t: tag_t do
-    if old.ord[t].fresh & old.ord[t].done then return t; endif;
+    if old.ord[t].fresh & old.ord[t].settled then return t; endif;
   end;
   return NONE;
+end;
+
+-- A completion is free to leave at an hclk edge when it was taken at an
+-- earlier edge and every earlier request of its source was released before
+-- this edge or leaves in lane 0 at it. A tag enqueued at the last edge is
+-- not free yet, because it can only be picked at this one.
+function free_to_leave(old: state_t; t: tag_t; r0: tag_or_none_t): boolean;
+begin
+  if !old.ord[t].live | !old.ord[t].settled | t = r0 then return false; endif;
+  if old.ghost[t].rank = 0 & !old.ord[t].entered then return true; endif;
+  if r0 != NONE then
+    if old.ord[r0].has_succ then
+      if old.ord[r0].succ = t then return true; endif;
+    endif;
+  endif;
+  return false;
 end;
 
 procedure release(var s: state_t; t: tag_t);
@@ -294,7 +323,7 @@ begin
   push(s.rel_queue, t);
 end;
 
-procedure step(pick_high: boolean; walk_follow: boolean);
+procedure step(pick_high: boolean);
 var old: state_t;
     k: slot_t;
     matched: boolean;
@@ -308,6 +337,7 @@ var old: state_t;
     r1: tag_or_none_t;
     f: tag_or_none_t;
     swap: boolean;
+    chained: boolean;
     keep0: pick_t;
     keep1: pick_t;
     u: tag_t;
@@ -460,6 +490,8 @@ begin
     st.room := old.rel_queue.count <= ROOM_LIMIT;
     for t: tag_t do
       st.ord[t].fresh := false;
+      st.ord[t].known := false;
+      st.ord[t].entered := false;
     end;
     f := fresh_done(old);
     if old.room then
@@ -469,7 +501,7 @@ begin
         r0 := old.walker.tag;
         if old.walker.has_next & old.ord[old.walker.next].done then
           r1 := old.walker.next;
-          follow(st, old, r1, true);
+          follow(st, old, r1, true, false);
         else
           if old.walker.has_next then
             st.ord[old.walker.next].head := true;
@@ -477,13 +509,13 @@ begin
           endif;
           if old.pick0.valid then
             r1 := old.pick0.tag;
-            follow(st, old, r1, false);
+            follow(st, old, r1, false, true);
             keep0 := old.pick1;
             undefine keep1;
             keep1.valid := false;
           elsif f != NONE then
             r1 := f;
-            follow(st, old, r1, false);
+            follow(st, old, r1, false, old.ord[f].known);
           endif;
         endif;
       elsif old.pick0.valid then
@@ -492,43 +524,61 @@ begin
         if swap then
           r0 := old.pick1.tag;
           r1 := old.pick0.tag;
-          follow(st, old, r0, true);
-          follow(st, old, r1, false);
+          follow(st, old, r0, true, false);
+          follow(st, old, r1, false, true);
         elsif old.pick1.valid then
           r0 := old.pick0.tag;
           r1 := old.pick1.tag;
-          follow(st, old, r0, true);
-          follow(st, old, r1, false);
+          follow(st, old, r0, true, false);
+          follow(st, old, r1, false, true);
         elsif f != NONE then
           r0 := old.pick0.tag;
           r1 := f;
-          follow(st, old, r0, true);
-          follow(st, old, r1, false);
+          follow(st, old, r0, true, false);
+          follow(st, old, r1, false, old.ord[f].known);
         elsif chain(old, old.pick0) then
-          -- a lone pick walks to its successor at once
+          -- a lone pick walks to its successor at once, and the follow slot
+          -- takes the next tag together with its successor
           r0 := old.pick0.tag;
           r1 := old.ord[r0].succ;
-          follow(st, old, r1, false);
+          follow(st, old, r1, false, MUTANT != 4);
         else
           r0 := old.pick0.tag;
-          follow(st, old, r0, true);
+          follow(st, old, r0, true, false);
         endif;
         undefine keep0;
         keep0.valid := false;
         undefine keep1;
         keep1.valid := false;
       elsif f != NONE then
-        -- A lone follow tag takes its done successor when the design holds
-        -- that successor in flops, which depends on where the tag came from.
-        -- The model leaves the choice open.
+        -- a lone follow tag takes its done successor from the slot's flops
         r0 := f;
-        if walk_follow & old.ord[f].has_succ & old.ord[old.ord[f].succ].done then
+        chained := false;
+        if old.ord[f].known & old.ord[f].has_succ then
+          chained := old.ord[old.ord[f].succ].done;
+        endif;
+        if chained then
           r1 := old.ord[f].succ;
-          follow(st, old, r1, false);
+          follow(st, old, r1, false, MUTANT != 4);
         else
-          follow(st, old, r0, false);
+          follow(st, old, r0, false, old.ord[f].known);
         endif;
       endif;
+
+      -- the design reads the successor of a follow tag only from its flops
+      if f != NONE & (r0 = f | r1 = f) & !old.ord[f].known & MUTANT != 4 then
+        error "follow tag released without its successor";
+      endif;
+
+      -- lane left empty
+      if r1 = NONE then
+        for t: tag_t do
+          if free_to_leave(old, t, r0) then
+            error "completion free to leave waits beside an empty lane";
+          endif;
+        end;
+      endif;
+
       if r0 != NONE then release(st, r0); endif;
       if r1 != NONE then release(st, r1); endif;
     endif;
@@ -565,6 +615,10 @@ begin
     end;
     st.pick0 := keep0;
     st.pick1 := keep1;
+
+    for t: tag_t do
+      st.ord[t].settled := st.ord[t].live & st.ord[t].done;
+    end;
   endif;
 
   st.phase := 1 - old.phase;
@@ -600,7 +654,7 @@ end;
 -- sees its completion register only at an hclk edge. It sets the done flag
 -- there, and at that edge the tag can be picked, walked to or kept by the
 -- walker. A successor left behind fills a free lane only when its done flag
--- was set before the edge, which is the same as a later arrival for that lane.
+-- was set at an earlier edge.
 
 ruleset src: src_t; err: boolean do
   rule "request at the check stage"
@@ -640,12 +694,12 @@ end;
 -- credits) is the same as one that arrives later, so allocation never waits
 -- here by choice. The tracker read starts whenever a release waits and the
 -- packer has room, and the packer's own pace delays it.
-ruleset pick_high: boolean; walk_follow: boolean do
+ruleset pick_high: boolean do
   rule "lclk"
-    st.phase = 1 | (!pick_high & !walk_follow)
+    st.phase = 1 | !pick_high
   ==>
   begin
-    step(pick_high, walk_follow);
+    step(pick_high);
   end;
 end;
 
