@@ -103,10 +103,10 @@ After ``rst_n`` the proxy's egress flit counter and its two request credit
 counters are 0. The link layer must then return its whole egress allotment on
 ``ltx_credit``, and the core its read and write request allotments on
 ``hreq_rd_credit`` and ``hreq_wr_credit``. Neither may start before the fourth
-edge of the channel clock after the release. The core restarts its own
-completion credit counters at 8 read and 8 write credits. The proxy sends no
-initial ingress credits, so the link layer's ingress count starts from its own
-buffer size.
+edge of the channel clock after the release, and a credit sampled at that edge
+is counted. The core restarts its own completion credit counters at 8 read and
+8 write credits. The proxy sends no initial ingress credits, so the link
+layer's ingress count starts from its own buffer size.
 
 
 Test mode

@@ -337,8 +337,9 @@ their bits contain.
    * - header + 4
      - 48 to 63
 
-When the data continues into the next flit, the proxy waits for it. Every
-write is a full 64-byte line. There is no byte mask.
+When the data continues into the next flit, the proxy waits for it. A write
+enters the segment lookup once its last data slot has arrived. Every write is
+a full 64-byte line. There is no byte mask.
 
 
 Egress completion header
@@ -506,9 +507,10 @@ header-only error completion.
 
 The core holds the completion credit counters. It resets them to 8 read and
 8 write credits and may send a completion only with a credit of its class.
-The proxy returns one credit on ``hcpl_rd_credit`` or ``hcpl_wr_credit`` for
-every completion it has taken, dropped ones included. The delay of the return
-is free, and every credit has been returned when the proxy is idle.
+The proxy returns one credit for every completion it has taken, dropped ones
+included, of the class that the completion's data flag gives (on
+``hcpl_rd_credit`` for data = 1 and on ``hcpl_wr_credit`` for data = 0). The
+proxy returns the credit in the hclk cycle after it takes the completion.
 
 The proxy keeps a vector of 256 outstanding flags, set when a request is
 transferred on ``hreq`` and cleared when its completion is taken. A
@@ -521,6 +523,8 @@ completion is dropped when any of the following holds:
 A dropped completion is not forwarded. It adds one to ``CPL_DROP_COUNT`` and
 queues an event of kind 10. When both headers of one hclk cycle carry the same
 tag, header 0 is taken first, so header 1 is dropped as not outstanding.
+When both headers of one hclk cycle are dropped, the event of header 0 is
+queued first.
 
 
 Tags and buffers
@@ -724,12 +728,15 @@ Event word
 The event queue holds 8 events, counting the one presented on
 ``mgt_out_data``. Lookups never wait for it. A new violation is merged into
 the youngest queued event when that event has kind 01, the same source and a
-count below 255, and is not the event being presented. A merged event keeps
-the fields of its first violation and adds one to the count. Any other
-violation, and every unexpected completion, needs a new entry. When the queue
-is full the new event is dropped. A dropped violation event adds its count to
-``EVENT_DROP_COUNT``. A dropped event of kind 10 adds nothing there, since
-``CPL_DROP_COUNT`` has already counted the completion.
+count below 255, and is not the event being presented. An event is being
+presented from the qclk edge that puts it on ``mgt_out_data``. A violation is
+queued before the next request is issued and before its own error completion
+leaves. A merged event keeps the fields of its first violation and adds one
+to the count. Any other violation, and every unexpected completion, needs a
+new entry. When the queue is full the new event is dropped. A dropped
+violation event adds its count to ``EVENT_DROP_COUNT``. A dropped event of
+kind 10 adds nothing there, since ``CPL_DROP_COUNT`` has already counted the
+completion.
 
 The counts of all violation events sent plus ``EVENT_DROP_COUNT`` equal
 ``VIOLATION_COUNT`` whenever the proxy is idle.
@@ -762,7 +769,8 @@ APB registers
      - RO
      -
      - bit 0 is 1 when the limits in use equal the registers, bit 1 is 1 when
-       the lclk domain is out of reset
+       the lclk domain is out of reset and reads 1 within 16 lclk plus 16
+       pclk cycles after ``rst_n`` rises
    * - 0x010
      - ``REQ_COUNT``
      - RO
@@ -772,7 +780,8 @@ APB registers
      - ``CPL_COUNT``
      - RO
      - 0
-     - completions sent on egress, error completions included
+     - completions taken by the egress packer (a read once its line has been
+       read out), error completions included
    * - 0x018
      - ``VIOLATION_COUNT``
      - RO
@@ -905,9 +914,9 @@ low, and it stays low as the table below shows.
      - After ``rst_n`` rises
    * - ``lrx_ready``
      - rises once the qclk domain is out of reset and the limits have been
-       copied from the APB registers (``STATUS`` bit 0). With ``presetn``
-       high this takes at most 16 lclk cycles plus 16 pclk cycles. While
-       ``presetn`` is held the ingress stays closed.
+       copied from the APB registers (``STATUS`` bit 0). It rises at most 16
+       lclk plus 16 pclk cycles after the later release of ``rst_n`` and
+       ``presetn``.
    * - ``lrx_credit``, ``ltx_valid``
      - low until the first flit is accepted or sent
    * - ``hreq_valid``
@@ -919,7 +928,8 @@ low, and it stays low as the table below shows.
 
 Every domain leaves reset no later than the fourth rising edge of its own
 clock after ``rst_n`` rises. Credits returned on ``ltx_credit``,
-``hreq_rd_credit`` or ``hreq_wr_credit`` before that edge can be lost.
+``hreq_rd_credit`` or ``hreq_wr_credit`` before that edge can be lost, and
+one sampled at that edge is counted.
 
 The limits survive ``rst_n``. They are kept in the pclk domain and copied into
 the lclk domain before the ingress opens. Segment writes and events that are
@@ -975,8 +985,10 @@ Performance
 
 The proxy takes one request per lclk cycle from the link and sends one
 completion per lclk cycle to the link, and the write and read data move at the
-full flit payload rate. The rate is stated without segment writes, whose cost
-is given under `Segment write word`_.
+full flit payload rate. It holds for any assignment of requests to sources
+and any completion order of the core, except that reads that the core returns
+in a run leave at the link's rate for reads. The rate is stated without
+segment writes, whose cost is given under `Segment write word`_.
 
 Request latency is counted in lclk edges from the edge that accepts the
 request's last ingress beat to the hclk edge at which the request is
