@@ -104,6 +104,8 @@ module gim_proxy_tb;
   string     test_name = "workload";
   int        seed = 0;
   int        seeds [$];
+  int        reorder_seeds [$];
+  string     seed_name;
   int        pclk_generation = 0;
   real       period_ns = 1.0;
   real       pclk_period_ns = 10.0;
@@ -165,6 +167,7 @@ module gim_proxy_tb;
   bit          gen_last_write = 0;
   logic [11:0] gen_source_base = 12'h010;
   int          gen_source_count = 16;
+  bit          gen_class_sources = 0;
   int          gen_index [$];
   int          gen_bad_source_pct = 0;
   logic [11:0] gen_bad_source = 12'h0;
@@ -187,6 +190,7 @@ module gim_proxy_tb;
   longint     ltx_due [$];
   int         ltx_allotment = 16;
   int         ltx_return_delay = 2;
+  int         ltx_return_spread = 0;
   bit         ltx_credit_hold = 0;
   int         ltx_ready_pct = 100;
   longint     ltx_block_until = 0;
@@ -215,6 +219,8 @@ module gim_proxy_tb;
   int         core_cpl_credit [2];
   int         proxy_req_credit [2];
   int         req_credit_owed [2];
+  longint     req_credit_due [2][$];
+  int         req_credit_spread = 0;
   int         req_allotment [2];
   bit         req_credit_hold [2];
   int         core_rt_min = 2;
@@ -250,6 +256,11 @@ module gim_proxy_tb;
   int         writes_held_max = 0;
   longint     free_wait_max = 0;
   longint     overtaken_max = 0;
+  longint     pads_sent = 0;
+  longint     free_pads [int];
+  int         padded_count = 0;
+  longint     padded_wait_max = 0;
+  longint     padded_slots_max = 0;
 
   // management fabric
   logic [63:0] mgt_queue [$];
@@ -285,7 +296,10 @@ module gim_proxy_tb;
   int  rec_cpl [$];
   int  rec_rslots [$];
   bit  rec_pad [$];
+  int  rec_pad_slots [$];
+  int  rec_payload [$];
   int  rec_taken [$];
+  int  rec_returned [$];
   bit  rec_hclk [$];
   int  taken_now = 0;
 
@@ -360,7 +374,11 @@ module gim_proxy_tb;
         index = gen_bad_index[rng.range(0, gen_bad_index.size() - 1)];
         offset = pick_offset(index, 0);
       end else begin
-        source = gen_source_base + rng.range(0, gen_source_count - 1);
+        // reads from the even sources of the range and writes from the odd ones
+        if (gen_class_sources)
+          source = gen_source_base + 2 * rng.range(0, gen_source_count / 2 - 1) + write;
+        else
+          source = gen_source_base + rng.range(0, gen_source_count - 1);
         if (!write && recent_line.size() > 0 && rng.chance(gen_reuse_pct)) begin
           logic [41:0] line = recent_line[rng.range(0, recent_line.size() - 1)];
           index = line[41:34];
@@ -486,6 +504,7 @@ module gim_proxy_tb;
     r.free_to_leave = 1;
     r.free_cycle = cycle;
     r.free_sent = cpl_seen;
+    free_pads[r.id] = pads_sent;
   endfunction
 
   function automatic void deliver(slot_t header, line_t line);
@@ -504,6 +523,17 @@ module gim_proxy_tb;
       if (cpl_seen - r.free_sent > OVERTAKEN_LIMIT)
         fail($sformatf("ltx: %s left after %0d other completions, %0d lclk after it was free to leave",
                        r.describe(), cpl_seen - r.free_sent, cycle - r.free_cycle));
+      if (free_pads.exists(r.id)) begin
+        longint passed = pads_sent - free_pads[r.id];
+        if (passed > 0) begin
+          padded_count++;
+          if (cycle - r.free_cycle > padded_wait_max)
+            padded_wait_max = cycle - r.free_cycle;
+          if (passed > padded_slots_max)
+            padded_slots_max = passed;
+        end
+        free_pads.delete(r.id);
+      end
     end
     cpl_seen++;
     if (r != null && ref_model.source_queue[r.source].size() > 0)
@@ -514,7 +544,7 @@ module gim_proxy_tb;
     end
   endfunction
 
-  function automatic void egress_slot(slot_t value, inout int cpl, inout int rslots, inout bit pad);
+  function automatic void egress_slot(slot_t value, inout int cpl, inout int rslots, inout int pad);
     if (tx_data_left > 0) begin
       tx_line[128*(4 - tx_data_left) +: 128] = value;
       tx_data_left--;
@@ -524,7 +554,8 @@ module gim_proxy_tb;
     end else if (!value[0]) begin
       if (value != 0)
         fail($sformatf("ltx: padding slot is not zero: %h", value));
-      pad = 1;
+      pad++;
+      pads_sent++;
     end else begin
       if (value[127:28] != 0)
         fail($sformatf("ltx: completion header has bits above 27 set: %h", value));
@@ -545,7 +576,8 @@ module gim_proxy_tb;
   function automatic void egress_edge();
     int cpl = 0;
     int rslots = 0;
-    bit pad = 0;
+    int pad = 0;
+    int payload = 0;
     if (rst_n) begin
       if (tx_prev_valid && !tx_prev_ready && (!ltx_valid || ltx_data != tx_prev_data || ltx_last != tx_prev_last))
         fail("ltx beat withdrawn or changed before it was taken");
@@ -569,11 +601,12 @@ module gim_proxy_tb;
                 fail($sformatf("ltx: %s slot is not zero", s == 0 ? "flit header" : "crc"));
             end else begin
               egress_slot(value, cpl, rslots, pad);
+              payload++;
             end
           end
           if (tx_beat == 3) begin
             tx_open = 0;
-            ltx_due.push_back(cycle + ltx_return_delay);
+            ltx_due.push_back(cycle + ltx_return_delay + rng.range(0, ltx_return_spread));
           end
           tx_beat = (tx_beat + 1) % 4;
         end
@@ -589,7 +622,9 @@ module gim_proxy_tb;
     tx_prev_last = ltx_last;
     rec_cpl.push_back(cpl);
     rec_rslots.push_back(rslots);
-    rec_pad.push_back(pad);
+    rec_pad.push_back(pad > 0);
+    rec_pad_slots.push_back(pad);
+    rec_payload.push_back(payload);
 
     while (ltx_due.size() > 0 && ltx_due[0] <= cycle) begin
       void'(ltx_due.pop_front());
@@ -689,7 +724,10 @@ module gim_proxy_tb;
       e.held = core_hold_all;
       e.release_cycle = 0;
       core_pending.push_back(e);
-      req_credit_owed[write]++;
+      if (req_credit_spread > 0)
+        req_credit_due[write].push_back(hcycle + rng.range(0, req_credit_spread));
+      else
+        req_credit_owed[write]++;
     end
     for (int c = 0; c < 2; c++) begin
       if (used[c] > proxy_req_credit[c])
@@ -863,7 +901,13 @@ module gim_proxy_tb;
     if (hclk_since_release < 3)
       return;
     for (int c = 0; c < 2; c++) begin
-      int n = req_credit_owed[c] > 2 ? 2 : req_credit_owed[c];
+      int n;
+      for (int i = req_credit_due[c].size() - 1; i >= 0; i--)
+        if (req_credit_due[c][i] <= hcycle) begin
+          req_credit_due[c].delete(i);
+          req_credit_owed[c]++;
+        end
+      n = req_credit_owed[c] > 2 ? 2 : req_credit_owed[c];
       if (req_credit_hold[c])
         n = 0;
       req_credit_owed[c] -= n;
@@ -973,6 +1017,7 @@ module gim_proxy_tb;
       core_cpl_credit[c] = 8;
       proxy_req_credit[c] = 0;
       req_credit_owed[c] = req_allotment[c];
+      req_credit_due[c].delete();
       in_use[c] = 0;
       for (int b = 0; b < 4; b++)
         bank_use[c][b] = 0;
@@ -1043,6 +1088,7 @@ module gim_proxy_tb;
     if (qclk_rise)
       mgt_edge();
     rec_taken.push_back(taken_now);
+    rec_returned.push_back(rst_n && hclk_rise ? $countones(hcpl_valid) : 0);
     rec_hclk.push_back(hclk_rise);
 
     if (cycle > cycle_limit) begin
@@ -1377,6 +1423,7 @@ module gim_proxy_tb;
     gen_last_write = 0;
     gen_source_base = 12'h010;
     gen_source_count = 16;
+    gen_class_sources = 0;
     gen_index.delete();
     gen_bad_source_pct = 0;
     gen_bad_source = 12'h0;
@@ -1394,6 +1441,9 @@ module gim_proxy_tb;
     ltx_owed = 0;
     ltx_due.delete();
     ltx_credit_hold = 0;
+    ltx_allotment = 16;
+    ltx_return_delay = 2;
+    ltx_return_spread = 0;
     ltx_ready_pct = 100;
     ltx_block_until = 0;
     cpl_seen = 0;
@@ -1408,6 +1458,7 @@ module gim_proxy_tb;
     core_random_order = 0;
     core_hold_all = 0;
     core_slot = -1;
+    req_credit_spread = 0;
     inject_tag.delete();
     inject_data.delete();
     inject_error.delete();
@@ -1421,6 +1472,10 @@ module gim_proxy_tb;
     writes_held_max = 0;
     free_wait_max = 0;
     overtaken_max = 0;
+    pads_sent = 0;
+    padded_count = 0;
+    padded_wait_max = 0;
+    padded_slots_max = 0;
     taken_now = 0;
 
     // management fabric
@@ -1611,6 +1666,70 @@ module gim_proxy_tb;
     return 100.0 * real'(total) / real'(14 * flits);
   endfunction
 
+  // completions out between two rises of lrx_ready with as many requests in flight at each
+  function automatic real rate_in_flight(int first, int last);
+    int     start_at [longint];
+    int     end_at [longint];
+    int     quarter = (last - first) / 4;
+    int     t0 = first;
+    int     t1 = last;
+    int     span = -1;
+    longint flight = 0;
+    longint total = 0;
+    for (int e = 1; e <= last && e < rec_cpl.size(); e++) begin
+      if (e >= first && rec_ready[e] && !rec_ready[e - 1]) begin
+        if (e <= first + quarter && !start_at.exists(flight))
+          start_at[flight] = e;
+        if (e >= last - quarter)
+          end_at[flight] = e;
+      end
+      flight += rec_headers[e] - rec_cpl[e];
+    end
+    foreach (start_at[f])
+      if (end_at.exists(f) && end_at[f] - start_at[f] > span) begin
+        t0 = start_at[f];
+        t1 = end_at[f];
+        span = t1 - t0;
+      end
+    for (int e = t0; e < t1; e++)
+      total += rec_cpl[e];
+    return 100.0 * real'(total) / real'(t1 - t0);
+  endfunction
+
+  function automatic int edge_of_completion(longint count);
+    longint total = 0;
+    for (int e = 0; e < rec_cpl.size(); e++) begin
+      total += rec_cpl[e];
+      if (total >= count)
+        return e;
+    end
+    return rec_cpl.size() - 1;
+  endfunction
+
+  function automatic real lowest_of(real values [$]);
+    real lowest = values[0];
+    foreach (values[i])
+      if (values[i] < lowest)
+        lowest = values[i];
+    return lowest;
+  endfunction
+
+  // seeds whose rate prints the same as the lowest
+  function automatic string seeds_at(real lowest, int list [$], real values [$]);
+    string worst = "";
+    foreach (list[i])
+      if ($sformatf("%0.3f", values[i]) == $sformatf("%0.3f", lowest))
+        worst = {worst, worst == "" ? "" : " ", $sformatf("%0d", list[i])};
+    return worst;
+  endfunction
+
+  function automatic void print_lowest(string run, real seed_lowest [$]);
+    real lowest = lowest_of(seed_lowest);
+    $display("%s: lowest rate %0.3f%% over %0d seeds, at seed %s", run, lowest, seeds.size(),
+             seeds_at(lowest, seeds, seed_lowest));
+    $display("FIGURE throughput_pct %0.3f", lowest);
+  endfunction
+
   // tests
 
   task automatic workload_seed(output real rates [4]);
@@ -1649,8 +1768,10 @@ module gim_proxy_tb;
   task automatic test_workload();
     real   rates [4];
     real   seed_lowest [$];
+    real   reorder_lowest [$];
     real   lowest;
-    string worst = "";
+    string workload_worst;
+    string reorder_worst;
     foreach (seeds[i]) begin
       if (i > 0) begin
         report_run();
@@ -1664,15 +1785,110 @@ module gim_proxy_tb;
       $display("workload seed %0d: requests in %0.3f%%, completions out %0.3f%%, write data in %0.3f%%, read data out %0.3f%%, lowest %0.3f%%",
                seeds[i], rates[0], rates[1], rates[2], rates[3], seed_lowest[i]);
     end
-    lowest = seed_lowest[0];
-    foreach (seed_lowest[i])
-      if (seed_lowest[i] < lowest)
-        lowest = seed_lowest[i];
-    foreach (seeds[i])
-      if ($sformatf("%0.3f", seed_lowest[i]) == $sformatf("%0.3f", lowest))
-        worst = {worst, worst == "" ? "" : " ", $sformatf("%0d", seeds[i])};
-    $display("workload: lowest rate %0.3f%% over %0d seeds, at seed %s", lowest, seeds.size(), worst);
+    if (reorder_seeds.size() == 0) begin
+      print_lowest("workload", seed_lowest);
+      return;
+    end
+
+    // reorder part
+    cycle_limit = 60000;
+    // a reorder seed draws as in a reorder run of its own, so it prints the same lines there
+    seed_name = "reorder";
+    foreach (reorder_seeds[i]) begin
+      report_run();
+      fresh_start(reorder_seeds[i]);
+      reorder_report(reorder_seeds[i], lowest);
+      reorder_lowest.push_back(lowest);
+    end
+
+    lowest = lowest_of(seed_lowest);
+    if (lowest_of(reorder_lowest) < lowest)
+      lowest = lowest_of(reorder_lowest);
+    workload_worst = seeds_at(lowest, seeds, seed_lowest);
+    reorder_worst = seeds_at(lowest, reorder_seeds, reorder_lowest);
+    $display("workload: lowest rate %0.3f%% over %0d workload and %0d reorder seeds, at %s%s%s", lowest, seeds.size(),
+             reorder_seeds.size(), workload_worst == "" ? "" : {"workload seed ", workload_worst},
+             workload_worst != "" && reorder_worst != "" ? " and " : "",
+             reorder_worst == "" ? "" : {"reorder seed ", reorder_worst});
     $display("FIGURE throughput_pct %0.3f", lowest);
+  endtask
+
+  task automatic reorder_seed(output real rates [2], output real padding, output real returned);
+    int     first;
+    int     last;
+    longint held = 0;
+    longint held_sum = 0;
+    longint pads = 0;
+    longint slots = 0;
+    link_allotment = 8;
+    ltx_allotment = 64;
+    // a credit is seen 1 or 2 lclk after the last beat of its flit
+    ltx_return_delay = 0;
+    ltx_return_spread = 1;
+    req_allotment[0] = 128;
+    req_allotment[1] = 128;
+    req_credit_spread = 1;
+    // taken by the proxy 4 to 24 hclk after the request
+    core_rt_min = 3;
+    core_rt_max = 23;
+    power_up();
+    standard_segments(32);
+    gen_source_base = 12'h100;
+    gen_source_count = 4;
+    gen_class_sources = 1;
+    gen_alternate = 1;
+    gen_auto = 1;
+    while (cpl_seen < 23000)
+      tick();
+    wait_idle();
+    check_counters();
+
+    first = edge_of_completion(3000);
+    last = edge_of_completion(23000);
+    rates[0] = rate_aligned(first, last, 1);
+    rates[1] = rate_in_flight(first, last);
+    for (int e = 1; e < last; e++) begin
+      held += rec_returned[e] - rec_cpl[e];
+      if (e >= first) begin
+        held_sum += held;
+        pads += rec_pad_slots[e];
+        slots += rec_payload[e];
+      end
+    end
+    padding = 100.0 * real'(pads) / real'(slots);
+    returned = real'(held_sum) / real'(last - first);
+  endtask
+
+  task automatic reorder_report(int value, output real lowest);
+    real rates [2];
+    real padding;
+    real returned;
+    reorder_seed(rates, padding, returned);
+    lowest = rates[0] < rates[1] ? rates[0] : rates[1];
+    $display("reorder seed %0d: requests in %0.3f%%, completions out %0.3f%%, lowest %0.3f%%", value,
+             rates[0], rates[1], lowest);
+    $display("reorder seed %0d: padding in %0.1f%% of egress payload slots, %0.1f completions back from the core and not yet sent on average",
+             value, padding, returned);
+    $display("reorder seed %0d: %0d free completions waited while egress padded, at most %0d lclk and %0d padding slots",
+             value, padded_count, padded_wait_max, padded_slots_max);
+    if (rates[0] < 100.0)
+      fail($sformatf("reorder seed %0d: requests in %0.3f%%, below one per lclk cycle", value, rates[0]));
+    if (rates[1] < 100.0)
+      fail($sformatf("reorder seed %0d: completions out %0.3f%%, below one per lclk cycle", value, rates[1]));
+  endtask
+
+  task automatic test_reorder();
+    real lowest;
+    real seed_lowest [$];
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        report_run();
+        fresh_start(seeds[i]);
+      end
+      reorder_report(seeds[i], lowest);
+      seed_lowest.push_back(lowest);
+    end
+    print_lowest("reorder", seed_lowest);
   endtask
 
   task automatic test_latency();
@@ -2720,8 +2936,9 @@ module gim_proxy_tb;
   // the error count carries over, so that a failed seed fails the run
   function automatic real seed_start(int value);
     int errors = ref_model == null ? 0 : ref_model.errors;
-    rng = new(value * 7919 + test_name.len());
+    rng = new(value * 7919 + seed_name.len());
     ref_model = new();
+    free_pads.delete();
     ref_model.errors = errors;
     for (int s = 0; s < 4096; s++)
       otag_next[s] = '0;
@@ -2740,31 +2957,41 @@ module gim_proxy_tb;
     rec_cpl = {0};
     rec_rslots = {0};
     rec_pad = {0};
+    rec_pad_slots = {0};
+    rec_payload = {0};
     rec_taken = {0};
+    rec_returned = {0};
     rec_hclk = {0};
     pclk_period_ns = 10.0 + 0.013 * real'(rng.range(0, 7));
     return 0.1 + 0.37 * real'(rng.range(0, 20));
   endfunction
 
+  function automatic void split_seeds(string name, string list, output int values [$]);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          values.push_back(list.substr(start, i - 1).atoi());
+        start = i + 1;
+      end
+    if (values.size() == 0) begin
+      $display("ERROR %0.3f ns: no seed in +%s=%s", $realtime, name, list);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
   // +seeds=34,16,38 runs the workload once for each seed, and otherwise +seed gives the only one
   function automatic void read_seeds();
     string list;
-    int    start = 0;
+    seed_name = test_name;
+    if ($value$plusargs("reorder_seeds=%s", list))
+      split_seeds("reorder_seeds", list, reorder_seeds);
     if (!$value$plusargs("seeds=%s", list)) begin
       seeds.push_back(seed);
       return;
     end
-    for (int i = 0; i <= list.len(); i++)
-      if (i == list.len() || list[i] == ",") begin
-        if (i > start)
-          seeds.push_back(list.substr(start, i - 1).atoi());
-        start = i + 1;
-      end
-    if (seeds.size() == 0) begin
-      $display("ERROR %0.3f ns: no seed in +seeds=%s", $realtime, list);
-      $display("BENCH FAIL");
-      $finish;
-    end
+    split_seeds("seeds", list, seeds);
     seed = seeds[0];
   endfunction
 
@@ -2782,6 +3009,7 @@ module gim_proxy_tb;
 
     case (test_name)
       "workload":   begin cycle_limit = 20000; test_workload();   end
+      "reorder":    begin cycle_limit = 60000; test_reorder();    end
       "latency":    begin cycle_limit = 12000; test_latency();    end
       "order":      begin cycle_limit = 80000; test_order();      end
       "violation":  begin cycle_limit = 30000; test_violation();  end
