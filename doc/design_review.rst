@@ -646,11 +646,13 @@ through in the same way. Each row gives the run that showed the case.
        (runs/signoff-sixth)
 
 
-Release 1.1 change
+Follow slot change
 ==================
 
-The functional ECO of release 1.1 changes the ordering table's follow slot
-(the gim_proxy plan, section Tracker and ordering table). The proposal was
+The follow slot change holds the successor of a tag left in follow slot 0
+after a lone walk (the gim_proxy plan, section Tracker and ordering table).
+It was first built as a functional ECO on release 1.0's routed block, and
+is now part of the RTL. The proposal was
 worked through before its RTL against the interface specification, the plan's
 section on the ordering table and the proposal alone, with these cases: a
 lone pick walk at each position of the chain, two enqueues and two releases
@@ -685,10 +687,10 @@ shown.
      - the order run's lone pick chain (eight completions taken two per
        edge must leave within 9 lclk cycles; release 1.0 takes 13), the
        workload at seeds 34, 16 and 38 with the exact rate, and all of
-       seeds 0 to 199 at 100.000% (``make eco-seeds``); the ordering model
+       seeds 0 to 199 at 100.000% (runs/ordering-eco); the ordering model
        with the check that no completion free to leave waits beside an
        empty lane, which its known-bad variant of release 1.0 fails
-       (``make eco-model``; runs/ordering-eco)
+       (``make model``)
    * - R16
      - The new lookup paths are deeper than the path that was worst at
        placement in release 1.0 (+118.0 ps, ``follow_tag0`` to
@@ -718,3 +720,95 @@ shown.
        and then from one, so the ingress rate plays no part.
      - the order run on release 1.0 (13 cycles, fails) and on the change
        (passes)
+
+
+Release rules by class
+======================
+
+The release rules by class (the gim_proxy plan, section Tracker and ordering
+table) were worked through against the requirements and the plan alone,
+edge by edge, with these cases: the workload below in steady state, a
+source that sends both classes, reads only and writes only, order per
+source with the picks reordered, starvation of either class, error
+completions, the estimate against a stalled or credit-bound link, the room
+flag, timing depth, reset and scan. Reads only, writes only, order per
+source, reset and the room flag were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Reads and writes alternate at one request per lclk cycle, reads from
+       sources 0x100 and 0x102 and writes from 0x101 and 0x103, and the core
+       returns each completion 4 to 24 hclk cycles after issue. The walker
+       releases one source's chain on both lanes for up to eight edges, so
+       the release leaves runs of one class. A run of reads overfills the
+       egress, the room flag stops both lanes, and the run of writes that
+       follows leaves the egress padded. Completions leave at 0.852 to
+       0.856 per lclk cycle.
+     - serious
+     - The release rules by class: an estimate of the egress slots from the
+       release registers sets the wanted class, the walker gives lane 1 to
+       a pick of the wanted class, and kept picks are ordered by class.
+     - the workload run's reorder part, seeds 11 to 14 (``+reorder_seeds``),
+       which fails before the change (85.230%) and passes after it at
+       NUM_SRC_SLOTS 32 and 96 (100.000%); reorder seeds 0 to 59
+       (runs/release-rules)
+   * - R19
+     - Only pick 0 can take lane 1 beside the walker, and a pick released
+       there leaves its done successor to become a head, which is picked
+       two edges later. The writer's chain then leaves one tag every other
+       edge beside the reader's walk, and two kept read picks hold a write
+       back. With the first two rules alone the same workload gives 94.463%,
+       with a quarter of the edges releasing two reads and a quarter two
+       writes.
+     - serious
+     - A pick that takes lane 1 beside the walker is followed in pick 0 by
+       its done successor, from the pick's own successor registers and the
+       lookup behind them, and a kept pick 1 of the wanted class goes ahead
+       of a successor of the other class.
+     - the same run (runs/release-rules)
+   * - R20
+     - The class rules break every run of walks of two, so the yield after
+       eight walks never comes, and the order of the picks can keep a ready
+       head of the unwanted class in pick 1 for as long as both chains
+       beside it stay done.
+     - moderate
+     - A pick kept in slot 1 for eight edges moves to slot 0 whatever its
+       class, is not moved back and takes lane 1 at the next edge.
+     - the bench's coverage of the due terms (runs/release-rules)
+   * - R21
+     - The order of the picks needs the class wanted at the next edge. Taken
+       from this edge's lane choice, it would put an adder, a compare and a
+       swap of every pick register behind the ordering table's worst hclk
+       paths (R13, R16).
+     - moderate
+     - The estimate is updated from the release registers of the last edge,
+       so the wanted class at the next edge is a function of registers, and
+       every new term of the rules is.
+     - hclk timing at placement (runs/release-rules) and in the full run
+   * - R22
+     - The estimate had no width, no clip and no reset, counted a read's
+       error completion, which has no data, as five slots, and dropped by
+       seven at every edge that the room flag stopped, so it read zero with
+       the egress full.
+     - lesser
+     - A 5-bit estimate that stops at 0 and 31, cleared by ``hrst``, costs an
+       error completion one slot from the release error bit, and holds its
+       value over a stopped edge.
+     - the bench and the four-state simulation
+   * - R23
+     - With the wanted class switching at an estimate of zero, a walker on
+       a write chain can release two writes while a read waits, so the
+       egress pads two slots for an edge. At 50% reads no rate is lost.
+       Mixes between 55% and 62.5% reads leave the link 1% to 3% of margin,
+       and their rate was not worked out.
+     - lesser
+     - None. The rate of those mixes is not measured.
+     - not covered

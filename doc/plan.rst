@@ -168,21 +168,60 @@ before this RTL is written. One model holds the messages. The other follows
 the ordering pipeline cycle by cycle, with allocation, gearbox staging and
 enqueue as separate steps and a completion allowed in each.
 
-Release 1.1 changes the follow slot by a functional ECO on release 1.0's
-routed block (the RTL change is eco/rtl.patch). In release 1.0 a tag left in
-follow slot 0 after a walk from a lone pick, or after a follow walk, had no
-successor in flops, because that successor lay three lookups from the pick
-tag, so the tag left alone even when its successor was done (design review
-R4, R15). In release 1.1 slot 0 takes such a tag with its successor, read by
-a successor lookup of its own two steps ahead of ``pick0_succ`` or
-``follow_next``, as the walker reads, and a chain that starts from a lone
-head leaves two tags at every edge. Every other tag that enters slot 0 is
-not done at the next edge and can only become a head, so the slot no longer
-keeps a flag for a known successor. A follow slot takes a lane only on a done
-flag set at an earlier edge, never on a completion taken at the same edge.
-The change adds 4,370 cells to the ordering table and no register, and its
-lookup is the hclk path with the least margin on the placement estimate
-(+101.1 ps at SS, design review R16).
+A tag left in follow slot 0 after a walk from a lone pick, or after a
+follow walk, is held with its successor, read by a successor lookup of its
+own two steps ahead of ``pick0_succ`` or ``follow_next``, as the walker
+reads, so a chain that starts from a lone head leaves two tags at every
+edge. Every other tag that enters slot 0 is not done at the next edge and
+can only become a head. A follow slot takes a lane only on a done flag set
+at an earlier edge, never on a completion taken at the same edge.
+
+Release rules by class
+----------------------
+
+A read completion takes five egress slots and a write or error completion
+one, and the egress sends seven per hclk cycle, so two reads at every edge
+overrun the link and two writes leave it mostly padded. The egress is fed
+one completion per lclk cycle, exactly the full rate, so a feed that stops
+on a full egress loses those cycles for good. The release therefore mixes
+the classes whenever both wait. The class of a tag is tag[7].
+
+``gim_ord`` keeps a 5-bit estimate of the slots released beyond seven per
+edge. At each edge it adds the cost of the two release registers (five for a
+read, one for a write or an error completion), takes off seven, stops at 0
+and 31, and holds its value over an edge at which the room flag stopped the
+release. ``hrst`` clears it. The release wants writes while the estimate is
+above zero and reads otherwise. Every term of the rules below comes from
+registers, so none of them lies behind the pick search or the successor
+lookups.
+
+- The walker gives lane 1 to pick 0 when its next tag is of the class that
+  is not wanted and pick 0 is of the wanted one, as it does after eight
+  walks of two in a row. It keeps its own tag in lane 0 and its chain.
+- A pick that takes lane 1 beside the walker is followed in pick 0 by its
+  successor when that is done, so the walker and the pick each leave one
+  tag of their own chain at every edge. Otherwise the successor becomes a
+  head as before.
+- Two picks that are both kept are ordered so that pick 0 is of the class
+  wanted at the next edge, and a kept pick 1 of the wanted class goes ahead
+  of a successor of the other class.
+- A pick kept in slot 1 for eight edges moves to slot 0 whatever its class,
+  is not moved back, and takes lane 1 at the next edge, so no head waits
+  behind the class order for more than nine edges.
+- No lane is held back for the class. A lane takes the other class, or the
+  walker's next tag, when the wanted class has nothing ready, so one chain
+  alone still leaves two tags per edge and a single class runs at the
+  link's rate. A follow walk takes both lanes only with the walker and both
+  picks empty.
+
+With both classes waiting the release settles at two reads and then a read
+and a write at three edges, 28 slots in four edges, which keeps the egress
+full. The estimate is open loop and counts slots, not beats, so it does not
+see the flit headers or a link that takes less than seven slots per hclk
+cycle. It only orders the lanes. The release room flag from ``gim_trk``
+still stops both lanes when the release queue cannot take two more pairs.
+The lookup of follow slot 0 stays the hclk path with the least margin on the
+placement estimate (design review R16).
 
 
 Memories
@@ -745,7 +784,16 @@ therefore the lower of one access per lclk cycle and the link's slot rate.
      - 0.7, the link
 
 Write and read data move at the full flit payload rate in the phases where
-the link binds.
+the link binds. The rate of one access per lclk cycle holds for any
+assignment of requests to sources and any completion order of the core,
+except that reads that the core returns in a run leave at the link's rate
+for reads. At 50% reads two completions per hclk cycle need six of the
+seven egress slots on average, but only if each edge releases a read and a
+write. Where each source sends one class, the chains of the sources are
+runs of one class, and a walk of two reads per edge would fill the release
+queue and the egress with reads while the writes wait and then leave the
+egress padded behind them. The release rules by class (section Tracker and
+ordering table) keep the two classes mixed.
 
 Tags and credits hold these rates. At one access per lclk cycle with half of
 them reads, 128 read tags cover a round trip of 256 lclk cycles, and the bank
@@ -777,6 +825,8 @@ runs.
      - Covers
    * - ``+test=workload``
      - sustained 50% mix at saturation, then writes only and reads only,
+       then the reorder workload (reads and writes alternating, readers and
+       writers on separate sources, completions out of order),
        ``FIGURE throughput_pct`` as the lowest measured rate against the
        binding rate, activity for power
    * - ``+test=latency``
@@ -816,7 +866,8 @@ runs.
    * - ``+test=roundtrip``
      - a 200-cycle core round trip, bank balance, rate held
 
-The runs other than the first two take seeds 1 to 10 in table order.
+The workload run takes seeds 34, 16 and 38 and reorder seeds 11 to 14, and
+the runs other than the first two take seeds 1 to 10 in table order.
 
 Outside the testbench, ``make model`` runs the two Murphi models, and the
 project's own scripts run a four-state simulation in Icarus and a scan shift

@@ -63,6 +63,20 @@ $(BUILD)/gim_order_one_slot_follow_unknown.m: gim_order.m
 	grep -q '^  NUM_TAG: 4;' $@
 	grep -q '^  MUTANT: 4;' $@
 
+# left out of MUTANTS, because no run reaches two kept picks
+$(BUILD)/gim_order_four_tags_order_tags_only.m: gim_order.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  NUM_TAG: 3;/  NUM_TAG: 4;/' -e 's/^  MUTANT: 0;/  MUTANT: 5;/' $< > $@
+	grep -q '^  NUM_TAG: 4;' $@
+	grep -q '^  MUTANT: 5;' $@
+
+# left out of MUTANTS, because no run reaches a pick kept beside the walker
+$(BUILD)/gim_order_four_tags_keep_twice.m: gim_order.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  NUM_TAG: 3;/  NUM_TAG: 4;/' -e 's/^  MUTANT: 0;/  MUTANT: 6;/' $< > $@
+	grep -q '^  NUM_TAG: 4;' $@
+	grep -q '^  MUTANT: 6;' $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 

@@ -20,8 +20,18 @@ const
   -- 2 links behind a predecessor that is released in the same hclk cycle,
   -- 3 links behind the slot's last tag even when the slot was idle,
   -- 4 leaves the successor of the follow slot unknown after a walk from a
-  --   lone pick or a lone follow tag, so that tag later leaves alone
+  --   lone pick or a lone follow tag, so that tag later leaves alone,
+  -- 5 orders the kept picks by class by swapping their tags but not their
+  --   successor registers,
+  -- 6 keeps a pick's done successor in pick slot 0 beside the walker and
+  --   also leaves it in follow slot 2
   MUTANT: 0;
+
+  -- edges a pick waits in slot 1 before it is due
+  PICK_DUE: 7;
+
+  -- requests taken in all, 0 for no limit
+  REQUEST_LIMIT: 0;
 
   -- false counts a matched slot that went idle as a spare, which must fail
   SPARE_MASK: true;
@@ -34,6 +44,8 @@ type
   count_t: 0..NUM_TAG;
   rank_t: 0..NUM_TAG+1;
   bank_t: 0..NUM_BANK-1;
+  wait_t: 0..PICK_DUE;
+  sent_t: 0..REQUEST_LIMIT;
 
   request_t: record
     valid: boolean;
@@ -92,6 +104,8 @@ type
   pick_t: record
     valid: boolean;
     tag: tag_t;
+    has_succ: boolean;
+    succ: tag_t;
   end;
 
   walker_t: record
@@ -122,9 +136,12 @@ type
     walker: walker_t;
     pick0: pick_t;
     pick1: pick_t;
+    pick0_due: boolean;
+    pick1_wait: wait_t;
     rel_queue: queue_t;
     rsp_queue: queue_t;
     ghost: array[tag_t] of ghost_t;
+    sent: sent_t;
   end;
 
 var
@@ -133,6 +150,13 @@ var
 function bank(t: tag_t): bank_t;
 begin
   return t % NUM_BANK;
+end;
+
+-- The design takes the class from tag[7]. Odd tags stand in for write tags
+-- here, so that both classes occur at three and at four tags.
+function is_write(t: tag_t): boolean;
+begin
+  return t % 2 = 1;
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -267,28 +291,55 @@ end;
 -- every other successor that is not released becomes a fresh head, which
 -- can fill a free lane at the next edge. A fresh head is known when its
 -- follow slot holds its successor in flops.
-procedure follow(var s: state_t; old: state_t; t: tag_t; keep: boolean; known: boolean);
-var n: tag_t;
+procedure leave(var s: state_t; old: state_t; n: tag_t; keep: boolean; known: boolean);
 begin
-  if old.ord[t].has_succ then
-    n := old.ord[t].succ;
-    if keep & old.ord[n].done then
-      s.walker.valid := true;
-      s.walker.tag := n;
-      s.walker.has_next := old.ord[n].has_succ;
-      if old.ord[n].has_succ then s.walker.next := old.ord[n].succ; endif;
-    else
-      s.ord[n].head := true;
-      s.ord[n].fresh := true;
-      s.ord[n].known := known;
-    endif;
+  if keep & old.ord[n].done then
+    s.walker.valid := true;
+    s.walker.tag := n;
+    s.walker.has_next := old.ord[n].has_succ;
+    if old.ord[n].has_succ then s.walker.next := old.ord[n].succ; endif;
+  else
+    s.ord[n].head := true;
+    s.ord[n].fresh := true;
+    s.ord[n].known := known;
   endif;
+end;
+
+procedure follow(var s: state_t; old: state_t; t: tag_t; keep: boolean; known: boolean);
+begin
+  if old.ord[t].has_succ then leave(s, old, old.ord[t].succ, keep, known); endif;
+end;
+
+-- a released pick names its successor from its own registers
+procedure follow_pick(var s: state_t; old: state_t; p: pick_t; keep: boolean; known: boolean);
+begin
+  if p.has_succ then leave(s, old, p.succ, keep, known); endif;
 end;
 
 -- the successor of a pick is done
 function chain(old: state_t; p: pick_t): boolean;
 begin
-  return p.valid & old.ord[p.tag].has_succ & old.ord[old.ord[p.tag].succ].done;
+  return p.valid & p.has_succ & old.ord[p.succ].done;
+end;
+
+procedure load_pick(var p: pick_t; s: state_t; t: tag_t);
+begin
+  undefine p;
+  p.valid := true;
+  p.tag := t;
+  p.has_succ := s.ord[t].has_succ;
+  if s.ord[t].has_succ then p.succ := s.ord[t].succ; endif;
+end;
+
+-- a pick's successor registers take a link written behind its tag at this edge
+procedure relink(var p: pick_t; s: state_t; old: state_t);
+begin
+  if p.valid then
+    if s.ord[p.tag].has_succ & !old.ord[p.tag].has_succ then
+      p.has_succ := true;
+      p.succ := s.ord[p.tag].succ;
+    endif;
+  endif;
 end;
 
 -- a done head left behind at the last edge, or NONE
@@ -323,7 +374,7 @@ begin
   push(s.rel_queue, t);
 end;
 
-procedure step(pick_high: boolean);
+procedure step(pick_high: boolean; want_write: boolean; want_next: boolean);
 var old: state_t;
     k: slot_t;
     matched: boolean;
@@ -337,9 +388,17 @@ var old: state_t;
     r1: tag_or_none_t;
     f: tag_or_none_t;
     swap: boolean;
+    ordered: boolean;
+    due: boolean;
+    before_succ: boolean;
+    ready: boolean;
+    taken: boolean;
+    kept: boolean;
+    picks_taken: boolean;
     chained: boolean;
     keep0: pick_t;
     keep1: pick_t;
+    held: pick_t;
     u: tag_t;
     cur_stage: stage_t;
     staged: stage_t;
@@ -487,6 +546,20 @@ begin
     r1 := NONE;
     keep0 := old.pick0;
     keep1 := old.pick1;
+
+    -- Kept picks swap when only pick 1 is of the class wanted at the next
+    -- edge, or when pick 1 is due, unless a lane takes a pick. A due pick 0
+    -- is never moved.
+    due := old.pick1.valid & old.pick1_wait = PICK_DUE;
+    ordered := old.pick0.valid & old.pick1.valid & !old.pick0_due
+               & (due | (is_write(old.pick0.tag) != want_next & is_write(old.pick1.tag) = want_next));
+    before_succ := false;
+    if old.pick0.valid & old.pick1.valid & old.pick0.has_succ then
+      before_succ := is_write(old.pick0.succ) != want_next & is_write(old.pick1.tag) = want_next;
+    endif;
+    taken := false;
+    kept := false;
+
     st.room := old.rel_queue.count <= ROOM_LIMIT;
     for t: tag_t do
       st.ord[t].fresh := false;
@@ -499,7 +572,19 @@ begin
       st.walker.valid := false;
       if old.walker.valid then
         r0 := old.walker.tag;
-        if old.walker.has_next & old.ord[old.walker.next].done then
+        ready := false;
+        if old.walker.has_next then ready := old.ord[old.walker.next].done; endif;
+        if ready & old.pick0.valid
+           & (old.pick0_due
+              | (is_write(old.walker.next) != want_write & is_write(old.pick0.tag) = want_write)) then
+          -- yield: the walker keeps its next tag and lane 1 takes the pick
+          taken := true;
+          t := old.walker.next;
+          st.walker.valid := true;
+          st.walker.tag := t;
+          st.walker.has_next := old.ord[t].has_succ;
+          if old.ord[t].has_succ then st.walker.next := old.ord[t].succ; endif;
+        elsif ready then
           r1 := old.walker.next;
           follow(st, old, r1, true, false);
         else
@@ -508,11 +593,7 @@ begin
             st.ord[old.walker.next].fresh := true;
           endif;
           if old.pick0.valid then
-            r1 := old.pick0.tag;
-            follow(st, old, r1, false, true);
-            keep0 := old.pick1;
-            undefine keep1;
-            keep1.valid := false;
+            taken := true;
           elsif f != NONE then
             r1 := f;
             follow(st, old, r1, false, old.ord[f].known);
@@ -524,28 +605,29 @@ begin
         if swap then
           r0 := old.pick1.tag;
           r1 := old.pick0.tag;
-          follow(st, old, r0, true, false);
-          follow(st, old, r1, false, true);
+          follow_pick(st, old, old.pick1, true, false);
+          follow_pick(st, old, old.pick0, false, true);
         elsif old.pick1.valid then
           r0 := old.pick0.tag;
           r1 := old.pick1.tag;
-          follow(st, old, r0, true, false);
-          follow(st, old, r1, false, true);
+          follow_pick(st, old, old.pick0, true, false);
+          follow_pick(st, old, old.pick1, false, true);
         elsif f != NONE then
           r0 := old.pick0.tag;
           r1 := f;
-          follow(st, old, r0, true, false);
+          follow_pick(st, old, old.pick0, true, false);
           follow(st, old, r1, false, old.ord[f].known);
         elsif chain(old, old.pick0) then
           -- a lone pick walks to its successor at once, and the follow slot
           -- takes the next tag together with its successor
           r0 := old.pick0.tag;
-          r1 := old.ord[r0].succ;
+          r1 := old.pick0.succ;
           follow(st, old, r1, false, MUTANT != 4);
         else
           r0 := old.pick0.tag;
-          follow(st, old, r0, true, false);
+          follow_pick(st, old, old.pick0, true, false);
         endif;
+        ordered := false;
         undefine keep0;
         keep0.valid := false;
         undefine keep1;
@@ -562,6 +644,25 @@ begin
           follow(st, old, r1, false, MUTANT != 4);
         else
           follow(st, old, r0, false, old.ord[f].known);
+        endif;
+      endif;
+
+      -- Lane 1 takes pick 0 beside the walker. Its done successor takes pick
+      -- slot 0 and pick 1 stays, unless pick 1 is due or is of the wanted
+      -- class beside a successor of the other.
+      if taken then
+        r1 := old.pick0.tag;
+        ordered := false;
+        if chain(old, old.pick0) & !due & !before_succ then
+          kept := true;
+          load_pick(keep0, old, old.pick0.succ);
+          keep1 := old.pick1;
+          if MUTANT = 6 then follow_pick(st, old, old.pick0, false, true); endif;
+        else
+          follow_pick(st, old, old.pick0, false, true);
+          keep0 := old.pick1;
+          undefine keep1;
+          keep1.valid := false;
         endif;
       endif;
 
@@ -593,6 +694,29 @@ begin
       st.walker.next := st.ord[st.walker.tag].succ;
     endif;
 
+    -- pick order
+    relink(keep0, st, old);
+    relink(keep1, st, old);
+    if ordered & MUTANT = 5 then
+      t := keep0.tag;
+      keep0.tag := keep1.tag;
+      keep1.tag := t;
+    elsif ordered then
+      held := keep0;
+      keep0 := keep1;
+      keep1 := held;
+    endif;
+
+    -- pick age, counted while pick 1 stays in its slot
+    picks_taken := old.room & (!old.walker.valid | taken);
+    st.pick0_due := (due & !(old.room & !old.walker.valid) & !kept & (taken | ordered))
+                    | (old.pick0_due & old.pick0.valid & !picks_taken & !ordered);
+    if old.pick1.valid & ((!picks_taken & !ordered) | kept) then
+      if !due then st.pick1_wait := old.pick1_wait + 1; endif;
+    else
+      st.pick1_wait := 0;
+    endif;
+
     -- refill the picks from the done heads, from either end of the tags
     if !keep0.valid then
       keep0 := keep1;
@@ -603,12 +727,10 @@ begin
       u := pick_high ? NUM_TAG - 1 - i : i;
       if old.ord[u].head & old.ord[u].done & st.ord[u].live then
         if !keep0.valid then
-          keep0.valid := true;
-          keep0.tag := u;
+          load_pick(keep0, st, u);
           st.ord[u].head := false;
         elsif !keep1.valid then
-          keep1.valid := true;
-          keep1.tag := u;
+          load_pick(keep1, st, u);
           st.ord[u].head := false;
         endif;
       endif;
@@ -645,7 +767,10 @@ begin
   st.walker.valid := false;
   st.pick0.valid := false;
   st.pick1.valid := false;
+  st.pick0_due := false;
+  st.pick1_wait := 0;
   st.rel_queue.count := 0;
+  st.sent := 0;
   st.rsp_queue.count := 0;
 end;
 
@@ -658,9 +783,10 @@ end;
 
 ruleset src: src_t; err: boolean do
   rule "request at the check stage"
-    !st.chk.valid
+    !st.chk.valid & (REQUEST_LIMIT = 0 | st.sent < REQUEST_LIMIT)
   ==>
   begin
+    if REQUEST_LIMIT != 0 then st.sent := st.sent + 1; endif;
     st.chk.valid := true;
     st.chk.src := src;
     st.chk.err := err;
@@ -694,12 +820,33 @@ end;
 -- credits) is the same as one that arrives later, so allocation never waits
 -- here by choice. The tracker read starts whenever a release waits and the
 -- packer has room, and the packer's own pace delays it.
-ruleset pick_high: boolean do
+
+-- The wanted class comes from the egress slot estimate, which is left out.
+-- The class for the walker and the class for the pick order are drawn at
+-- every edge where they can change the outcome, each on its own, which
+-- covers every sequence of want_write in the design.
+function class_yield_open(): boolean;
+begin
+  if !(st.phase = 1 & st.room & st.walker.valid & st.pick0.valid & !st.pick0_due) then return false; endif;
+  if !st.walker.has_next then return false; endif;
+  return st.ord[st.walker.next].done & is_write(st.walker.next) != is_write(st.pick0.tag);
+end;
+
+function pick_order_open(): boolean;
+begin
+  if !(st.phase = 1 & st.pick0.valid & st.pick1.valid) then return false; endif;
+  if (!st.room | st.walker.valid) & is_write(st.pick0.tag) != is_write(st.pick1.tag) then return true; endif;
+  if !(st.room & st.walker.valid & st.pick0.has_succ) then return false; endif;
+  return is_write(st.pick0.succ) != is_write(st.pick1.tag);
+end;
+
+ruleset pick_high: boolean; want_write: boolean; want_next: boolean do
   rule "lclk"
-    st.phase = 1 | !pick_high
+    (st.phase = 1 | !pick_high)
+    & (!want_write | class_yield_open()) & (!want_next | pick_order_open())
   ==>
   begin
-    step(pick_high);
+    step(pick_high, want_write, want_next);
   end;
 end;
 
@@ -751,6 +898,15 @@ invariant "walker and picks hold done tags"
                        & (st.walker.has_next -> st.walker.next = st.ord[st.walker.tag].succ)))
   & (st.pick0.valid -> (st.ord[st.pick0.tag].live & st.ord[st.pick0.tag].done & !st.ord[st.pick0.tag].head))
   & (st.pick1.valid -> (st.pick0.valid & st.ord[st.pick1.tag].live & st.ord[st.pick1.tag].done));
+
+invariant "picks hold the successors of their tags"
+  (st.pick0.valid -> (st.pick0.has_succ = st.ord[st.pick0.tag].has_succ
+                      & (st.pick0.has_succ -> st.pick0.succ = st.ord[st.pick0.tag].succ)))
+  & (st.pick1.valid -> (st.pick1.has_succ = st.ord[st.pick1.tag].has_succ
+                        & (st.pick1.has_succ -> st.pick1.succ = st.ord[st.pick1.tag].succ)));
+
+invariant "pick age only on kept picks"
+  (st.pick0_due -> st.pick0.valid) & (st.pick1_wait > 0 -> st.pick1.valid);
 
 liveness "every request drains"
   !st.chk.valid & !st.alloc.valid & !st.first.valid & !st.second.valid

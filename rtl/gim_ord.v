@@ -150,6 +150,8 @@ module gim_ord (
   reg  [7:0]   pick_pointer;
   reg          pick_wrap;
   reg  [2:0]   walk_run;
+  reg          pick0_due;
+  reg  [2:0]   pick1_wait;
   reg  [2:0]   follow_valid;
   reg  [7:0]   follow_tag0;
   reg  [7:0]   follow_tag1;
@@ -157,15 +159,35 @@ module gim_ord (
   reg          follow_next_has;
   reg  [7:0]   follow_next;
 
+  // egress slot estimate
+  // A read completion takes five egress slots and a write or an error
+  // completion one, and the egress sends seven per hclk cycle. The estimate
+  // counts the slots released beyond that rate, from the release outputs of
+  // the last edge, and holds over an edge that the room flag stopped. While
+  // it is above zero the release wants writes, and reads otherwise, so that
+  // reads and writes of different sources leave mixed and the egress is kept
+  // full without a run of reads that would stop its feed.
+  reg  [4:0] slot_backlog;
+  reg        want_write;
+  reg        rel_stopped;
+  wire [3:0] slot_cost0 = ~rel_valid[0] ? 4'd0 : ((rel_tag0[7] | rel_error[0]) ? 4'd1 : 4'd5);
+  wire [3:0] slot_cost1 = ~rel_valid[1] ? 4'd0 : ((rel_tag1[7] | rel_error[1]) ? 4'd1 : 4'd5);
+  wire [5:0] slot_total = {1'b0, slot_backlog} + {2'b00, slot_cost0} + {2'b00, slot_cost1};
+  wire [5:0] slot_left = (slot_total > 6'd7) ? slot_total - 6'd7 : 6'd0;
+  wire [4:0] slot_backlog_next = rel_stopped ? slot_backlog : ((slot_left > 6'd31) ? 5'd31 : slot_left[4:0]);
+  wire       want_write_next = slot_backlog_next != 5'd0;
+
   // release lanes
-  // after eight walks of two in a row the walker releases one tag and gives
+  // After eight walks of two in a row the walker releases one tag and gives
   // lane 1 to a waiting pick, so one long chain of done tags cannot hold
-  // both lanes while other sources wait
+  // both lanes while other sources wait. It also gives lane 1 to a pick of
+  // the wanted class when its own next tag is of the other class.
   wire       go = room;
   wire       next_cpl0 = cpl_valid[0] & (cpl_tag0 == walk_next);
   wire       next_cpl1 = cpl_valid[1] & (cpl_tag1 == walk_next);
   wire       walk_ready = walk_valid & walk_has_next & (done[walk_next] | next_cpl0 | next_cpl1);
-  wire       walk_yield = (walk_run == 3'd7) & pick0_valid;
+  wire       class_yield = (walk_next[7] ^ want_write) & ~(pick0_tag[7] ^ want_write);
+  wire       walk_yield = ((walk_run == 3'd7) | class_yield | pick0_due) & pick0_valid;
   wire       walked = walk_ready & ~walk_yield;
   wire       walk_step = go & walk_ready & walk_yield;
 
@@ -256,6 +278,15 @@ module gim_ord (
   wire       pick_walk_has = has_succ[pick0_succ];
   wire [7:0] pick_walk_succ = succ[8*pick0_succ +: 8];
   wire       chain_walk = pick_walk | follow_walk;
+
+  // A pick that takes lane 1 beside the walker and whose successor is done
+  // is followed in slot 0 by that successor, so that the walker and the pick
+  // each leave one tag of their own chain at every edge. A due pick in slot 1,
+  // or one of the wanted class beside a successor of the other, takes slot 0
+  // instead.
+  wire       pick1_due = pick1_wait == 3'd7;
+  wire       pick1_before_succ = pick1_valid & (pick0_succ[7] ^ want_write_next) & ~(pick1_tag[7] ^ want_write_next);
+  wire       chain_keep = go & walk_valid & lane1_pick & pick0_chain & ~pick1_due & ~pick1_before_succ;
   wire       chain_has = pick0_valid ? pick_walk_has : follow_next_succ_has;
   wire [7:0] chain_tag = pick0_valid ? pick_walk_succ : follow_next_succ;
   wire       chain_next_has = has_succ[chain_tag];
@@ -268,7 +299,7 @@ module gim_ord (
   wire [7:0] pick_lane1_succ = (walk_valid | swap) ? pick0_succ : pick1_succ;
   wire       lane1_has = follow_lane1 ? follow_next_has : ((walk_valid | swap) ? pick0_has : pick1_has);
   wire [7:0] lane1_succ = follow_lane1 ? follow_next : pick_lane1_succ;
-  wire       lane1_head = go & (lane1_pick | follow_lane1) & lane1_has;
+  wire       lane1_head = go & (lane1_pick | follow_lane1) & lane1_has & ~chain_keep;
 
   // enqueue links
   // A tag released at the last edge keeps its flags until this edge, so the
@@ -449,58 +480,103 @@ module gim_ord (
   wire [8:0]  pick_a_after = link_after(pick_a_link[11:9], pick_a_link[8], pick_a_link[7:0]);
   wire [8:0]  pick_b_after = link_after(pick_b_link[11:9], pick_b_link[8], pick_b_link[7:0]);
 
+  // Two kept picks are ordered so that pick 0, which the walker hands lane 1
+  // to, is of the class wanted at the next edge. A pick kept in slot 1 for
+  // eight edges moves to slot 0 whatever its class, and is then due: it
+  // stays there and takes lane 1 at the next edge, so no head waits behind
+  // the class order without bound.
+  wire       pick_class_order = (pick0_tag[7] ^ want_write_next) & ~(pick1_tag[7] ^ want_write_next);
+  wire       pick_order = pick0_valid & pick1_valid & ~pick0_due & (pick1_due | pick_class_order);
+  wire       chain_ready = pick0_chain & ~pick1_due & ~pick1_before_succ;
+
   // picks left after this edge
-  reg       keep0_valid;
-  reg [7:0] keep0_tag;
-  reg       keep1_valid;
-  reg [7:0] keep1_tag;
-  reg       load0_valid;
-  reg [7:0] load0_tag;
-  reg       load1_valid;
-  reg [7:0] load1_tag;
-  reg       use_a;
-  reg       use_b;
+  // The walker's ready flag arrives last, so the picks are worked out both
+  // for a walk of two and for lane 1 going to pick 0, and the flag chooses.
+  reg        pick_load0_valid [0:1];
+  reg  [7:0] pick_load0_tag [0:1];
+  reg        pick_load1_valid [0:1];
+  reg  [7:0] pick_load1_tag [0:1];
+  reg        pick_use_a [0:1];
+  reg        pick_use_b [0:1];
+  wire [8:0] pick_load0_after [0:1];
+  wire [8:0] pick_load1_after [0:1];
+  wire       pick_due_next [0:1];
+  wire [2:0] pick_wait_next [0:1];
 
-  always @(*) begin
-    keep0_valid = pick0_valid;
-    keep0_tag = pick0_tag;
-    keep1_valid = pick1_valid;
-    keep1_tag = pick1_tag;
-    if (go & ~walk_valid) begin
-      keep0_valid = 1'b0;
-      keep1_valid = 1'b0;
-    end else if (go & lane1_pick) begin
-      keep0_valid = pick1_valid;
-      keep0_tag = pick1_tag;
-      keep1_valid = 1'b0;
-    end
-
-    use_a = 1'b0;
-    use_b = 1'b0;
-    load0_valid = keep0_valid;
-    load0_tag = keep0_tag;
-    load1_valid = keep1_valid;
-    load1_tag = keep1_tag;
-    if (~keep0_valid) begin
-      use_a = pick_a_valid;
-      use_b = pick_b_valid;
-      load0_valid = pick_a_valid;
-      load0_tag = pick_a;
-      load1_valid = pick_b_valid;
-      load1_tag = pick_b;
-    end else if (~keep1_valid) begin
-      use_a = pick_a_valid;
-      load1_valid = pick_a_valid;
-      load1_tag = pick_a;
-    end
-  end
-
-  // successors of the picks after this edge
   wire [8:0] pick0_after = link_after(link_match(pick0_tag), pick0_has, pick0_succ);
   wire [8:0] pick1_after = link_after(link_match(pick1_tag), pick1_has, pick1_succ);
-  wire       keep0_from_pick1 = go & walk_valid & lane1_pick;
-  wire [8:0] load0_after = ~keep0_valid ? pick_a_after : (keep0_from_pick1 ? pick1_after : pick0_after);
-  wire [8:0] load1_after = ~keep0_valid ? pick_b_after : (~keep1_valid ? pick_a_after : pick1_after);
+  wire [8:0] chain_after = link_after(link_match(pick0_succ), pick_walk_has, pick_walk_succ);
+
+  genvar c;
+  generate
+    for (c = 0; c < 2; c = c + 1) begin : pick_case
+      wire       taken = (c == 1) & go & walk_valid & pick0_valid;
+      wire       chain = taken & chain_ready;
+      wire       picks_taken = go & (~walk_valid | taken);
+      wire       pick0_stays = pick0_valid & ~picks_taken & ~pick_order;
+      wire       pick1_stays = pick1_valid & ((~picks_taken & ~pick_order) | chain);
+      wire       pick1_to_slot0 = pick1_valid & ~(go & ~walk_valid) & ~chain & (taken | pick_order);
+      wire       keep0_from_pick1 = (taken | pick_order) & ~chain;
+      reg        keep0_valid;
+      reg  [7:0] keep0_tag;
+      reg        keep1_valid;
+      reg  [7:0] keep1_tag;
+
+      always @(*) begin
+        keep0_valid = pick0_valid;
+        keep0_tag = pick_order ? pick1_tag : pick0_tag;
+        keep1_valid = pick1_valid;
+        keep1_tag = pick_order ? pick0_tag : pick1_tag;
+        if (go & ~walk_valid) begin
+          keep0_valid = 1'b0;
+          keep1_valid = 1'b0;
+        end else if (chain) begin
+          keep0_valid = 1'b1;
+          keep0_tag = pick0_succ;
+          keep1_valid = pick1_valid;
+          keep1_tag = pick1_tag;
+        end else if (taken) begin
+          keep0_valid = pick1_valid;
+          keep0_tag = pick1_tag;
+          keep1_valid = 1'b0;
+        end
+
+        pick_use_a[c] = 1'b0;
+        pick_use_b[c] = 1'b0;
+        pick_load0_valid[c] = keep0_valid;
+        pick_load0_tag[c] = keep0_tag;
+        pick_load1_valid[c] = keep1_valid;
+        pick_load1_tag[c] = keep1_tag;
+        if (~keep0_valid) begin
+          pick_use_a[c] = pick_a_valid;
+          pick_use_b[c] = pick_b_valid;
+          pick_load0_valid[c] = pick_a_valid;
+          pick_load0_tag[c] = pick_a;
+          pick_load1_valid[c] = pick_b_valid;
+          pick_load1_tag[c] = pick_b;
+        end else if (~keep1_valid) begin
+          pick_use_a[c] = pick_a_valid;
+          pick_load1_valid[c] = pick_a_valid;
+          pick_load1_tag[c] = pick_a;
+        end
+      end
+
+      assign pick_load0_after[c] = ~keep0_valid ? pick_a_after : (chain ? chain_after : (keep0_from_pick1 ? pick1_after : pick0_after));
+      assign pick_load1_after[c] = ~keep0_valid ? pick_b_after : (~keep1_valid ? pick_a_after : ((pick_order & ~chain) ? pick0_after : pick1_after));
+      assign pick_due_next[c] = (pick1_to_slot0 & pick1_due) | (pick0_due & pick0_stays);
+      assign pick_wait_next[c] = pick1_stays ? pick1_wait + {2'b00, ~pick1_due} : 3'd0;
+    end
+  endgenerate
+
+  wire       lane1_taken = ~walked;
+  wire       load0_valid = lane1_taken ? pick_load0_valid[1] : pick_load0_valid[0];
+  wire [7:0] load0_tag = lane1_taken ? pick_load0_tag[1] : pick_load0_tag[0];
+  wire       load1_valid = lane1_taken ? pick_load1_valid[1] : pick_load1_valid[0];
+  wire [7:0] load1_tag = lane1_taken ? pick_load1_tag[1] : pick_load1_tag[0];
+  wire       use_a = lane1_taken ? pick_use_a[1] : pick_use_a[0];
+  wire       use_b = lane1_taken ? pick_use_b[1] : pick_use_b[0];
+  wire [8:0] load0_after = lane1_taken ? pick_load0_after[1] : pick_load0_after[0];
+  wire [8:0] load1_after = lane1_taken ? pick_load1_after[1] : pick_load1_after[0];
 
   // per tag flags
   // The flags of a released tag are cleared one edge later, from the release
@@ -581,6 +657,11 @@ module gim_ord (
       pick_pointer <= 8'd255;
       pick_wrap <= 1'b1;
       walk_run <= 3'd0;
+      slot_backlog <= 5'd0;
+      want_write <= 1'b0;
+      rel_stopped <= 1'b0;
+      pick0_due <= 1'b0;
+      pick1_wait <= 3'd0;
       follow_valid <= 3'b000;
       orphan_valid <= 2'b00;
       picked_valid <= 2'b00;
@@ -593,6 +674,11 @@ module gim_ord (
       if (go) begin
         walk_run <= walked ? walk_run + {2'b00, walk_run != 3'd7} : 3'd0;
       end
+      slot_backlog <= slot_backlog_next;
+      want_write <= want_write_next;
+      rel_stopped <= ~go;
+      pick0_due <= lane1_taken ? pick_due_next[1] : pick_due_next[0];
+      pick1_wait <= lane1_taken ? pick_wait_next[1] : pick_wait_next[0];
       follow_valid <= {lane1_head, walk_head, keep_follow};
       orphan_valid <= {orphan1, orphan0};
       picked_valid <= {use_b, use_a};
