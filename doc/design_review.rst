@@ -782,7 +782,9 @@ source, reset and the room flag were found sound.
      - moderate
      - A pick kept in slot 1 for eight edges moves to slot 0 whatever its
        class, is not moved back and takes lane 1 at the next edge.
-     - the bench's coverage of the due terms (runs/release-rules)
+     - not at the ports: the interface specification sets no bound on
+       that wait, and a mutant that keeps the age from firing survives the
+       bench (runs/release-rules)
    * - R21
      - The order of the picks needs the class wanted at the next edge. Taken
        from this edge's lane choice, it would put an adder, a compare and a

@@ -234,6 +234,19 @@ cells, taps and macros over the core.
      - 17,993
      - 58.3%
 
+   * - release-rules
+     - c21a448
+     - 3_place
+     - +17.4 / 0
+     - +61.2 / 0
+     - 295.8, 821.1
+     - not read
+     - 9.9
+     - not read
+     - not routed
+     - 18,005
+     - 58.4%
+
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
 
@@ -340,7 +353,8 @@ sessions signoff-sixth's, and its sign-off figures are signoff-sixth's to
 the printed digit. ordering-eco takes release 1.1's change to the ordering
 table (eco/rtl.patch on v1.0's RTL) through placement, with release 1.0's
 settings, and records the ECO flow's first trials on release 1.0's final
-database. The RTL of a482288 was synthesized with
+database. release-rules records the release rules by class, judged on the
+bench's reorder workload, and takes their RTL through placement. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
