@@ -247,6 +247,31 @@ cells, taps and macros over the core.
      - 18,005
      - 58.4%
 
+   * - release-rules
+     - c21a448 with one-hot lookups
+     - 3_place
+     - +8.8 / 0
+     - +23.5 / 0
+     - 319.1, 861.0
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 17,468
+     - 57.1%
+   * - layout-rules
+     - c21a448
+     - ECO sessions (no final database)
+     - not read
+     - -167.9 / not read at 5_2_route; +21.2 after the ECO sessions
+     - not read
+     - not read
+     - 5.0 at FF after the ECO sessions
+     - not read
+     - 1 after the route
+     - not read
+     - not read
+
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
 
@@ -354,7 +379,9 @@ the printed digit. ordering-eco takes release 1.1's change to the ordering
 table (eco/rtl.patch on v1.0's RTL) through placement, with release 1.0's
 settings, and records the ECO flow's first trials on release 1.0's final
 database. release-rules records the release rules by class, judged on the
-bench's reorder workload, and takes their RTL through placement. The RTL of a482288 was synthesized with
+bench's reorder workload, and takes their RTL through placement.
+layout-rules is the first whole flow on that RTL, which the session's end
+stopped after the ECO's sessions. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292

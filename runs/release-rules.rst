@@ -154,12 +154,16 @@ buffer trees of the index bits and half in a chain of nine and-or gates.
 Utilization is 58.3% to 58.4% and hold at placement +9.8 ps in every
 version.
 
-A trial that wrote the successor and done lookups as one-hot and-or trees
-of sixteen groups of sixteen, in place of the index part-selects, was
-placed from a copy of c21a448's RTL. It read +23.5 ps on hclk
+A version that writes the successor and done lookups as one-hot and-or
+trees of sixteen groups of sixteen, in place of the index part-selects,
+was placed from a copy of c21a448's RTL. It read +23.5 ps on hclk
 (``pick0_succ[0]`` to ``walk_next[1]``, 35 levels) and +8.8 ps on lclk,
-with 128,760 cells (8,909 fewer) at 57.1%, and was not kept: the margin
-that binds did not improve.
+with 128,760 cells (8,909 fewer) at 57.1%. It did not improve the margin
+that binds, but it is kept: CI's floorplan check on c21a448 failed with
+``FAIL  utilization at floorplan 58.2%, target 56% within 2 points``, and
+the one-hot version gives 56.6% there with every other item of the check
+passing. The same bench passes on it (workload and reorder seeds at
+100.000%).
 
 CI checks
 =========
