@@ -261,7 +261,7 @@ cells, taps and macros over the core.
      - 57.1%
    * - layout-rules
      - c21a448
-     - ECO sessions (no final database)
+     - stopped in the ECO's route round 3
      - not read
      - -167.9 / not read at 5_2_route; +21.2 after the ECO sessions
      - not read
@@ -380,8 +380,8 @@ table (eco/rtl.patch on v1.0's RTL) through placement, with release 1.0's
 settings, and records the ECO flow's first trials on release 1.0's final
 database. release-rules records the release rules by class, judged on the
 bench's reorder workload, and takes their RTL through placement.
-layout-rules is the first whole flow on that RTL, which the session's end
-stopped after the ECO's sessions. The RTL of a482288 was synthesized with
+layout-rules is the first whole flow on that RTL, which stopped in the
+ECO's third route round. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292

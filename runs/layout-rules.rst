@@ -7,8 +7,8 @@ What was run
 
 ``make signoff`` on c21a448's RTL in the working build, starting from the
 placement of release-rules (the stages before it are that run's), with
-release 1.0's flow and settings, NUM_CORES 8 and ROUTE_CORES 14. The
-session ended before the make reached its views and ``signoff run``, so
+release 1.0's flow and settings, NUM_CORES 8 and ROUTE_CORES 14. The make
+stopped in the ECO's route rounds, before its views and ``signoff run``, so
 this record covers the clock tree, the route and the ECO as far as they
 ran. It was a working run, not a clean checkout.
 
@@ -63,10 +63,23 @@ Routed setup at SS in func was -167.9 ps on 55 hclk endpoints before the
 ECO, against +61.2 ps at placement, and the first session brought it to
 +15.5 ps on its estimates with the reopened nets.
 
+The route rounds on the held wiring then failed. Round 1 routed 1,920
+open nets and left 77 violations (78 signal nets named), round 2 left 43
+(31 nets) and moved u_ord/place21206 clear of the supply vias, and round 3
+stopped::
+
+   Error: eco_route.tcl, 393 eco: no free place near u_clkgen/count\[1\]$_DFF_P_ keeps its pins clear of the supply vias
+
+The divider count flop sits at the clock trunk beside the root clock gates,
+where the round's search for a free place clear of the supply vias found
+none. Release 1.0's rounds never had to move it. Not fixed in this run.
+
 What this run does not show
 ===========================
 
-- No views, ``signoff run`` or own check on a final database: the session
-  ended first.
+- No views, ``signoff run`` or own check on a final database: the make
+  stopped in the ECO's third route round.
+- The RTL of 990de7c (one-hot lookups) has not been through the flow past
+  placement; this run is c21a448's.
 - The clock tree's insertion and skew misses above are not yet traced to
   their cause beyond the long clock net.
