@@ -224,5 +224,20 @@ foreach clock {hclk qclk} {
 foreach buffer $trunk {
   $buffer setDoNotTouch 1
 }
+
+# The tree builder moves each clock gate to the middle of its sinks, and
+# clones it for each far group of them, unless its placement is fixed; in
+# layout-rules it took the hclk and qclk root gates 24 and 78 um out of the
+# group, and cloned the qclk gate in the next run. The group's cells are
+# held firm until the tree is built (flow/cts_post.tcl).
+set ::gim_group_firm {}
+foreach inst $group_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend ::gim_group_firm [$inst getName]
+  }
+}
+puts "cts: [llength $::gim_group_firm] clock group cells held firm for the tree"
+
 global_connect
 puts [format "cts: trunk of %d buffers over %.0f um to the clock group" $stages $length]

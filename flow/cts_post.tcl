@@ -2,6 +2,9 @@ set block [ord::get_db_block]
 foreach name $::gim_group_held {
   [$block findInst $name] setDoNotTouch 1
 }
+foreach name $::gim_group_firm {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 # count, root gates and multiplexer back on the trunk, beside the lclk root
 set trunk_end NULL

@@ -299,9 +299,9 @@ proc covered {pins stacks shift} {
 }
 
 # free places for a cell on its row and the two rows on each side, within
-# 3 um along the row, where no supply via onto M3 comes within the margin
+# reach along the row, where no supply via onto M3 comes within the margin
 # of its signal pins; nearest first
-proc free_places {inst margin} {
+proc free_places {inst margin reach} {
   global block
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -313,7 +313,6 @@ proc free_places {inst margin} {
     set box [$iterm getBBox]
     lappend offsets [list [expr {[$box xMin] - $x}] [expr {[$box xMax] - $x}]]
   }
-  set reach 3000
   set nearby {}
   foreach other [$block getInsts] {
     if {$other eq $inst} continue
@@ -321,6 +320,20 @@ proc free_places {inst margin} {
     if {[$box xMax] <= $x - $reach - $width || [$box xMin] >= $x + $reach + $width
         || [$box yMax] <= $y - 3 * $height || [$box yMin] >= $y + 4 * $height} continue
     lappend nearby [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # A cell of a fenced group stays inside its fence, and no other cell
+  # enters one.
+  set own {}
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$inst getRegion] eq $region} {
+        lappend own $fence
+      } else {
+        lappend fences $fence
+      }
+    }
   }
   set places {}
   foreach row [$block getRows] {
@@ -336,8 +349,14 @@ proc free_places {inst margin} {
       if {$cx < [$bounds xMin] || $cx + $width > [$bounds xMax]} continue
       set pins [lmap offset $offsets { list [expr {$cx + [lindex $offset 0]}] [expr {$cx + [lindex $offset 1]}] }]
       if {[covered $pins $stacks 0]} continue
-      set free 1
-      foreach box $nearby {
+      set free [expr {![llength $own]}]
+      foreach box $own {
+        lassign $box b0 b1 b2 b3
+        if {$cx >= $b0 && $cx + $width <= $b2 && $row_y >= $b1 && $row_y + $height <= $b3} {
+          set free 1
+        }
+      }
+      foreach box [concat $fences $nearby] {
         lassign $box b0 b1 b2 b3
         if {$b0 < $cx + $width && $b2 > $cx && $b1 < $row_y + $height && $b3 > $row_y} {
           set free 0
@@ -371,9 +390,17 @@ if {[info exists ::env(GIM_ECO_RELEASE)] && $::env(GIM_ECO_RELEASE) ne ""} {
       set stacks [stack_ranges [$cell yMin] [$cell yMax] $margin]
       set pins [pin_ranges $inst]
       if {![covered $pins $stacks 0]} continue
-      set places [free_places $inst $margin]
+      # A cell in a crowded spot, such as the clock group's divider, may
+      # have no free place within 3 um; the search then reaches 10 um. A
+      # cell with none there either stays, and the round routes its nets
+      # again in place, so the rounds' limit decides.
+      set places [free_places $inst $margin 3000]
       if {![llength $places]} {
-        error "eco: no free place near [$inst getName] keeps its pins clear of the supply vias"
+        set places [free_places $inst $margin 10000]
+      }
+      if {![llength $places]} {
+        puts "eco: no free place within 10 um of [$inst getName] keeps its pins clear of the supply vias; it stays"
+        continue
       }
       lassign [$inst getLocation] x y
       lassign [lindex $places 0] - nx ny orient
