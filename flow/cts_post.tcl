@@ -103,6 +103,10 @@ foreach entry $::gim_macro_clocks {
 global_connect
 puts "cts: $sram_count macro clock pins on leaf buffers of their own beside their nearest registers"
 
+# buffers in series on the late branches out (flow/clock_trim.tcl)
+set_propagated_clock [all_clocks]
+source $::env(GIM_FLOW_DIR)/clock_trim.tcl
+
 # root delays
 # lclk, hclk and qclk meet at their registers only if each tree waits for
 # the slowest, so delay buffers go ahead of the faster roots until the
