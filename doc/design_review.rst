@@ -348,10 +348,17 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
      - lclk skew was 86.0 ps and hclk 61.8 ps in the first run, and the tree
        builder stops at a pin that carries a generated clock, so hclk and
        qclk are separate roots. It may also clone an unfixed gate and leave a
-       copy without the clock definition.
+       copy without the clock definition. It moves each clock gate to the
+       middle of its sinks and clones it for far groups of them whatever
+       its don't-touch flag, unless its placement is fixed: in run
+       layout-rules it moved the hclk and qclk root gates from the group at
+       (50, 146) um to (73.4, 146.9) and (27.1, 223.0) um (lclk insertion
+       495.7 ps at SS), and on release 1.1's placement it cloned the qclk
+       root gate.
      - serious
-     - The root gates and the matching cell are fixed through the tree
-       build, and the project's root balancing step stays. Balancing puts
+     - The clock group's placement is held fixed through the tree build
+       and its gates are kept from resizing, and the project's root
+       balancing step stays. Balancing puts
        its delay buffers ahead of a root, where a buffer after the lclk root
        had driven the whole tree and sent the roots chasing each other (36 ps
        added for 22 asked, runs/tree-trial).
@@ -409,6 +416,22 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        delay buffers ahead of each divided clock's root gate.
      - ``make clock-check`` at every corner in both modes on the final
        database (runs/signoff-third)
+   * - C7
+     - On release 1.1's placement, with the group held, lclk insertion was
+       439.1 ps at SS on the placement's estimate: the latest register, a
+       slot count behind its clock gate, sat behind seven of the builder's
+       delay buffers (126 ps), which balance the gated branches by the
+       builder's own delay model, and behind two buffers in series below
+       its gate.
+     - serious
+     - Before the roots are balanced, buffers in series on the paths to
+       each tree's latest registers (delay buffers, and the first buffer
+       below a clock gate, driving four loads at most) are taken out while
+       every register below them stays within 12 ps of the tree's earliest
+       (flow/clock_trim.tcl).
+     - the finished tree of release 1.1's placement: lclk 439.1 to 415.8 ps
+       and hclk 417.6 to 403.1 ps at SS with placement parasitics, 39
+       buffers; ``make clock-check`` on the final database (runs/layout-second)
 
 
 Closure changes

@@ -295,8 +295,12 @@ northeast corner. Of those points the group takes the one nearest the centre
 that the macro columns leave free. A trunk of three BUFx16f, one at the pin,
 one halfway and one at the group, carries lclk 193 um to it on the clock
 rule, whose width is the first wide entry of each layer's width table. The
-gates and the matching cell are fixed, so the tree builder neither clones nor
-resizes them, and it treats each generated clock as a root of its own. The
+group's placement is held fixed while the tree is built, since the tree
+builder otherwise moves each clock gate to the middle of its sinks and
+clones it for far groups of them (in run layout-rules it moved the hclk
+and qclk root gates to (73.4, 146.9) and (27.1, 223.0) um). The gates and the matching
+cell are also kept from resizing, and the builder treats each generated
+clock as a root of its own. The
 project's root balancing step then puts delay buffers ahead of the faster
 roots until the midpoints of the three trees agree within half a buffer.
 
@@ -338,7 +342,12 @@ at SS and skew of at most 72.7 ps, after its ECO had set the divided
 clocks' root delays on the extracted parasitics (run signoff-third, design
 review C6). The plan's aim of 400 ps is missed by the tree levels
 and the builder's delay buffers, which balance the 373 gated branches against
-the ungated registers. Skew is 67 ps within lclk, 80 within hclk and 76
+the ungated registers. Before the roots are balanced, a step of the
+flow takes buffers in series (the builder's delay buffers, and the first
+buffer below a clock gate) out of the paths to each tree's latest
+registers, as long as every register below such a buffer stays within 12 ps
+of the tree's earliest; on the tree of release 1.1's placement it took lclk
+from 439.1 to 415.8 ps at SS with placement parasitics. Skew is 67 ps within lclk, 80 within hclk and 76
 between lclk and hclk at SS, against 80, so the plan's aim of 60 ps is
 missed as well. Port budgets are counted from the mean clock arrival at the
 port registers, so insertion does not eat into them, but those registers

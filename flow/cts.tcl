@@ -227,9 +227,10 @@ foreach buffer $trunk {
 
 # The tree builder moves each clock gate to the middle of its sinks, and
 # clones it for each far group of them, unless its placement is fixed; in
-# layout-rules it took the hclk and qclk root gates 24 and 78 um out of the
-# group, and cloned the qclk gate in the next run. The group's cells are
-# held firm until the tree is built (flow/cts_post.tcl).
+# layout-rules it moved the hclk and qclk root gates from the group at
+# (50, 146) um to (73.4, 146.9) and (27.1, 223.0) um, and it cloned the
+# qclk gate in the next run. The group's cells are held firm until the
+# tree is built (flow/cts_post.tcl).
 set ::gim_group_firm {}
 foreach inst $group_cells {
   if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -271,6 +271,18 @@ cells, taps and macros over the core.
      - 1 after the route
      - not read
      - not read
+   * - layout-second
+     - 990de7c
+     - ECO route round 2, running when recorded
+     - not read
+     - -272.9 / not read at 5_2_route; +17.6 after the ECO sessions
+     - not read
+     - not read
+     - 5.0 at FF after the ECO sessions
+     - none at global route
+     - 1 after the route
+     - not read
+     - not read
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -381,7 +393,10 @@ settings, and records the ECO flow's first trials on release 1.0's final
 database. release-rules records the release rules by class, judged on the
 bench's reorder workload, and takes their RTL through placement.
 layout-rules is the first whole flow on that RTL, which stopped in the
-ECO's third route round. The RTL of a482288 was synthesized with
+ECO's third route round. layout-second is the second, at f7c0ad7 from the
+one-hot placement, with the clock group held firm through the tree build
+and the late branches trimmed; it was in the ECO's second route round when
+recorded. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
