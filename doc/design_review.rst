@@ -431,7 +431,9 @@ and the lclk tree was rebuilt. The review of that change gave the rows below.
        (flow/clock_trim.tcl).
      - the finished tree of release 1.1's placement: lclk 439.1 to 415.8 ps
        and hclk 417.6 to 403.1 ps at SS with placement parasitics, 39
-       buffers; ``make clock-check`` on the final database (runs/layout-second)
+       buffers; in run layout-second, lclk 440.5 to 426.9 ps before the
+       roots were balanced (runs/layout-second). Open: ``make clock-check``
+       on a final database of release 1.1 has not run.
 
 
 Closure changes
