@@ -86,9 +86,19 @@ Route rounds on the held wiring:
 - Round 1 routed 2,093 open nets and left 161 violations, 189 signal nets
   named (8,703 after its first pass).
 - Round 2 moved five ordering-table cells off the supply vias (at most
-  0.5 um each along their rows) and routed 201 nets; its passes read 650,
-  256, 140 and 61 violations, and it was still running at 20:40, 95
-  minutes in, at 31 GB with 6 threads, when this record was written.
+  0.5 um each along their rows), routed 201 nets and left 61 violations,
+  59 nets named, in about 105 minutes at 31 GB with 6 threads.
+- Round 3 moved five more ordering-table cells (at most 0.4 um) and routed
+  74 nets, and left 106 violations, 77 nets named (182, 143 and 106 over
+  its last passes).
+- Round 4, the last that the make allows (ECO_ROUNDS), was running at
+  21:35, when this record was written; a round that leaves any violation
+  there stops the make.
+
+The rounds do not converge on this block (161, 61, 106), where
+layout-rules' went 77, 43 and then stopped. The violations lie in the
+ordering table's band, among the cells that the sessions resized and the
+wires that they reopened; the cause was not traced further in this run.
 
 What this run does not show
 ===========================
@@ -100,6 +110,6 @@ What this run does not show
 - The clock figures above are the tree stage's, on the placement's
   estimate; the insertion limit of 420 ps is judged by ``make clock-check``
   on the final database, which has not run.
-- The route rounds converge more slowly than layout-rules' (161 left after
-  round 1 against 77), on a block whose routed setup before the ECO was
-  105 ps worse.
+- The route rounds did not converge (161, 61 and 106 violations after
+  rounds 1 to 3), on a block whose routed setup before the ECO was 105 ps
+  worse than layout-rules'.
