@@ -105,6 +105,9 @@ module gim_proxy_tb;
   int        seed = 0;
   int        seeds [$];
   int        reorder_seeds [$];
+  int        classes_seeds [$];
+  int        classes_spread = 23;
+  int        classes_held = 20;
   string     seed_name;
   int        pclk_generation = 0;
   real       period_ns = 1.0;
@@ -168,6 +171,8 @@ module gim_proxy_tb;
   logic [11:0] gen_source_base = 12'h010;
   int          gen_source_count = 16;
   bit          gen_class_sources = 0;
+  int          gen_source_cycle = 0;
+  longint      gen_count = 0;
   int          gen_index [$];
   int          gen_bad_source_pct = 0;
   logic [11:0] gen_bad_source = 12'h0;
@@ -209,6 +214,7 @@ module gim_proxy_tb;
     longint     due;
     bit         held;
     longint     release_cycle;
+    longint     key;
     gim_request req;
   endclass
 
@@ -227,6 +233,8 @@ module gim_proxy_tb;
   int         core_rt_max = 2;
   bit         core_random_order = 0;
   bit         core_hold_all = 0;
+  int         core_key_spread = -1;
+  int         core_key_held = 0;
   int         core_slot = -1;
   int         core_error_pct [2];
   logic [1:0] hreq_rd_credit_next = '0;
@@ -299,9 +307,11 @@ module gim_proxy_tb;
   int  rec_pad_slots [$];
   int  rec_payload [$];
   int  rec_taken [$];
+  int  rec_issued [$];
   int  rec_returned [$];
   bit  rec_hclk [$];
   int  taken_now = 0;
+  int  issued_now = 0;
 
   function automatic void fail(string message);
     ref_model.fail(message);
@@ -368,14 +378,19 @@ module gim_proxy_tb;
     gim_request  r;
     for (int attempt = 0; attempt < 8; attempt++) begin
       // alternating classes keep the offered rate above one request per cycle in every window
-      write = gen_alternate ? !gen_last_write : !rng.chance(gen_read_pct);
+      if (gen_source_cycle > 0)
+        write = gen_count[0];
+      else
+        write = gen_alternate ? !gen_last_write : !rng.chance(gen_read_pct);
       if (gen_bad_index.size() > 0 && gen_bad_source_pct > 0 && rng.chance(gen_bad_source_pct)) begin
         source = gen_bad_source;
         index = gen_bad_index[rng.range(0, gen_bad_index.size() - 1)];
         offset = pick_offset(index, 0);
       end else begin
         // reads from the even sources of the range and writes from the odd ones
-        if (gen_class_sources)
+        if (gen_source_cycle > 0)
+          source = gen_source_base + gen_count % gen_source_cycle;
+        else if (gen_class_sources)
           source = gen_source_base + 2 * rng.range(0, gen_source_count / 2 - 1) + write;
         else
           source = gen_source_base + rng.range(0, gen_source_count - 1);
@@ -393,6 +408,7 @@ module gim_proxy_tb;
         continue;
       ref_model.lock(r);
       gen_last_write = write;
+      gen_count++;
       if (r.pass && r.write) begin
         recent_line.push_back(r.line());
         if (recent_line.size() > 64)
@@ -667,6 +683,7 @@ module gim_proxy_tb;
       tag = header[32:25];
       used[write]++;
       issued_count++;
+      issued_now++;
       if (core_outstanding[tag])
         fail($sformatf("hreq: tag %0d issued again while it is outstanding", tag));
       r = ref_model.issue(write, tag, header[24:0], data, cycle);
@@ -721,6 +738,9 @@ module gim_proxy_tb;
         r.core_done = 0;
       end
       e.due = hcycle + rng.range(core_rt_min, core_rt_max);
+      // in halves, so that header 1 sorts after a header 0 of equal key
+      if (core_key_spread >= 0)
+        e.key = 2 * (issued_count - 1 + rng.range(0, core_key_spread)) + h;
       e.held = core_hold_all;
       e.release_cycle = 0;
       core_pending.push_back(e);
@@ -789,6 +809,20 @@ module gim_proxy_tb;
     return e.due <= hcycle;
   endfunction
 
+  // the keyed core holds core_key_held ready completions and sends the lowest keys beyond them
+  function automatic int core_keyed_pick(int credits [2]);
+    int pick = -1;
+    int ready_count = 0;
+    foreach (core_pending[i]) begin
+      if (!core_ready(core_pending[i]))
+        continue;
+      ready_count++;
+      if (credits[core_pending[i].write] > 0 && (pick < 0 || core_pending[i].key < core_pending[pick].key))
+        pick = i;
+    end
+    return ready_count > core_key_held ? pick : -1;
+  endfunction
+
   function automatic void core_decide();
     int    pick_tag [2];
     bit    pick_data [2];
@@ -833,15 +867,18 @@ module gim_proxy_tb;
       int pick = -1;
       int ready_count = 0;
       core_entry e;
-      for (int i = 0; i < core_pending.size(); i++) begin
-        if (!core_ready(core_pending[i]) || credits[core_pending[i].write] == 0)
-          continue;
-        ready_count++;
-        if (pick < 0 || (core_random_order && rng.chance(100 / ready_count)))
-          pick = i;
-        if (!core_random_order)
-          break;
-      end
+      if (core_key_spread >= 0)
+        pick = core_keyed_pick(credits);
+      else
+        for (int i = 0; i < core_pending.size(); i++) begin
+          if (!core_ready(core_pending[i]) || credits[core_pending[i].write] == 0)
+            continue;
+          ready_count++;
+          if (pick < 0 || (core_random_order && rng.chance(100 / ready_count)))
+            pick = i;
+          if (!core_random_order)
+            break;
+        end
       if (pick < 0)
         break;
       e = core_pending[pick];
@@ -1083,11 +1120,13 @@ module gim_proxy_tb;
     ingress_edge();
     egress_edge();
     taken_now = 0;
+    issued_now = 0;
     if (hclk_rise)
       core_edge();
     if (qclk_rise)
       mgt_edge();
     rec_taken.push_back(taken_now);
+    rec_issued.push_back(issued_now);
     rec_returned.push_back(rst_n && hclk_rise ? $countones(hcpl_valid) : 0);
     rec_hclk.push_back(hclk_rise);
 
@@ -1424,6 +1463,8 @@ module gim_proxy_tb;
     gen_source_base = 12'h010;
     gen_source_count = 16;
     gen_class_sources = 0;
+    gen_source_cycle = 0;
+    gen_count = 0;
     gen_index.delete();
     gen_bad_source_pct = 0;
     gen_bad_source = 12'h0;
@@ -1457,6 +1498,8 @@ module gim_proxy_tb;
     core_rt_max = 2;
     core_random_order = 0;
     core_hold_all = 0;
+    core_key_spread = -1;
+    core_key_held = 0;
     core_slot = -1;
     req_credit_spread = 0;
     inject_tag.delete();
@@ -1477,6 +1520,7 @@ module gim_proxy_tb;
     padded_wait_max = 0;
     padded_slots_max = 0;
     taken_now = 0;
+    issued_now = 0;
 
     // management fabric
     mgt_queue.delete();
@@ -1666,24 +1710,28 @@ module gim_proxy_tb;
     return 100.0 * real'(total) / real'(14 * flits);
   endfunction
 
-  // completions out between two rises of lrx_ready with as many requests in flight at each
-  function automatic real rate_in_flight(int first, int last);
+  // Rate of the requests that leave a stage, or enter it with count_enter, between two marked edges, one in
+  // each outer quarter of the window, at which the stage holds as many requests. The marks are rises of
+  // lrx_ready or hclk edges.
+  function automatic real rate_matched(int first, int last, bit use_ready, int enter [$], int leave [$],
+                                       bit count_enter = 0);
     int     start_at [longint];
     int     end_at [longint];
     int     quarter = (last - first) / 4;
     int     t0 = first;
     int     t1 = last;
     int     span = -1;
-    longint flight = 0;
+    longint held = 0;
     longint total = 0;
-    for (int e = 1; e <= last && e < rec_cpl.size(); e++) begin
-      if (e >= first && rec_ready[e] && !rec_ready[e - 1]) begin
-        if (e <= first + quarter && !start_at.exists(flight))
-          start_at[flight] = e;
+    for (int e = 1; e <= last && e < leave.size(); e++) begin
+      bit mark = use_ready ? rec_ready[e] && !rec_ready[e - 1] : rec_hclk[e];
+      if (e >= first && mark) begin
+        if (e <= first + quarter && !start_at.exists(held))
+          start_at[held] = e;
         if (e >= last - quarter)
-          end_at[flight] = e;
+          end_at[held] = e;
       end
-      flight += rec_headers[e] - rec_cpl[e];
+      held += enter[e] - leave[e];
     end
     foreach (start_at[f])
       if (end_at.exists(f) && end_at[f] - start_at[f] > span) begin
@@ -1692,7 +1740,7 @@ module gim_proxy_tb;
         span = t1 - t0;
       end
     for (int e = t0; e < t1; e++)
-      total += rec_cpl[e];
+      total += count_enter ? enter[e] : leave[e];
     return 100.0 * real'(total) / real'(t1 - t0);
   endfunction
 
@@ -1714,20 +1762,33 @@ module gim_proxy_tb;
     return lowest;
   endfunction
 
+  // Rates are printed rounded down, so that one below 100% never prints as 100.000. A rate is a ratio of counts
+  // over fewer than 10^6 cycles, so the offset only lifts a rate that lies on a step but just below it in binary.
+  function automatic string percent(real value);
+    return $sformatf("%0.3f", $floor(value * 1000.0 + 1.0e-6) / 1000.0);
+  endfunction
+
   // seeds whose rate prints the same as the lowest
   function automatic string seeds_at(real lowest, int list [$], real values [$]);
     string worst = "";
     foreach (list[i])
-      if ($sformatf("%0.3f", values[i]) == $sformatf("%0.3f", lowest))
+      if (percent(values[i]) == percent(lowest))
         worst = {worst, worst == "" ? "" : " ", $sformatf("%0d", list[i])};
     return worst;
   endfunction
 
+  function automatic string join_worst(string worst, string part, real lowest, int list [$], real values [$]);
+    string at = seeds_at(lowest, list, values);
+    if (at == "")
+      return worst;
+    return {worst, worst == "" ? "" : " and ", part, " seed ", at};
+  endfunction
+
   function automatic void print_lowest(string run, real seed_lowest [$]);
     real lowest = lowest_of(seed_lowest);
-    $display("%s: lowest rate %0.3f%% over %0d seeds, at seed %s", run, lowest, seeds.size(),
+    $display("%s: lowest rate %s%% over %0d seeds, at seed %s", run, percent(lowest), seeds.size(),
              seeds_at(lowest, seeds, seed_lowest));
-    $display("FIGURE throughput_pct %0.3f", lowest);
+    $display("FIGURE throughput_pct %s", percent(lowest));
   endfunction
 
   // tests
@@ -1769,9 +1830,9 @@ module gim_proxy_tb;
     real   rates [4];
     real   seed_lowest [$];
     real   reorder_lowest [$];
+    real   classes_lowest [$];
     real   lowest;
-    string workload_worst;
-    string reorder_worst;
+    string worst;
     foreach (seeds[i]) begin
       if (i > 0) begin
         report_run();
@@ -1782,44 +1843,50 @@ module gim_proxy_tb;
       for (int r = 1; r < 4; r++)
         if (rates[r] < seed_lowest[i])
           seed_lowest[i] = rates[r];
-      $display("workload seed %0d: requests in %0.3f%%, completions out %0.3f%%, write data in %0.3f%%, read data out %0.3f%%, lowest %0.3f%%",
-               seeds[i], rates[0], rates[1], rates[2], rates[3], seed_lowest[i]);
+      $display("workload seed %0d: requests in %s%%, completions out %s%%, write data in %s%%, read data out %s%%, lowest %s%%",
+               seeds[i], percent(rates[0]), percent(rates[1]), percent(rates[2]), percent(rates[3]),
+               percent(seed_lowest[i]));
     end
-    if (reorder_seeds.size() == 0) begin
+    if (reorder_seeds.size() == 0 && classes_seeds.size() == 0) begin
       print_lowest("workload", seed_lowest);
       return;
     end
 
-    // reorder part
+    // reorder and classes parts
+    // a seed of either part draws as in a run of that part alone, so it prints the same lines there
     cycle_limit = 60000;
-    // a reorder seed draws as in a reorder run of its own, so it prints the same lines there
     seed_name = "reorder";
     foreach (reorder_seeds[i]) begin
       report_run();
       fresh_start(reorder_seeds[i]);
-      reorder_report(reorder_seeds[i], lowest);
+      steady_report("reorder", reorder_seeds[i], lowest);
       reorder_lowest.push_back(lowest);
+    end
+    seed_name = "classes";
+    foreach (classes_seeds[i]) begin
+      report_run();
+      fresh_start(classes_seeds[i]);
+      steady_report("classes", classes_seeds[i], lowest);
+      classes_lowest.push_back(lowest);
     end
 
     lowest = lowest_of(seed_lowest);
-    if (lowest_of(reorder_lowest) < lowest)
-      lowest = lowest_of(reorder_lowest);
-    workload_worst = seeds_at(lowest, seeds, seed_lowest);
-    reorder_worst = seeds_at(lowest, reorder_seeds, reorder_lowest);
-    $display("workload: lowest rate %0.3f%% over %0d workload and %0d reorder seeds, at %s%s%s", lowest, seeds.size(),
-             reorder_seeds.size(), workload_worst == "" ? "" : {"workload seed ", workload_worst},
-             workload_worst != "" && reorder_worst != "" ? " and " : "",
-             reorder_worst == "" ? "" : {"reorder seed ", reorder_worst});
-    $display("FIGURE throughput_pct %0.3f", lowest);
+    foreach (reorder_lowest[i])
+      if (reorder_lowest[i] < lowest)
+        lowest = reorder_lowest[i];
+    foreach (classes_lowest[i])
+      if (classes_lowest[i] < lowest)
+        lowest = classes_lowest[i];
+    worst = join_worst("", "workload", lowest, seeds, seed_lowest);
+    worst = join_worst(worst, "reorder", lowest, reorder_seeds, reorder_lowest);
+    worst = join_worst(worst, "classes", lowest, classes_seeds, classes_lowest);
+    $display("workload: lowest rate %s%% over %0d workload, %0d reorder and %0d classes seeds, at %s", percent(lowest),
+             seeds.size(), reorder_seeds.size(), classes_seeds.size(), worst);
+    $display("FIGURE throughput_pct %s", percent(lowest));
   endtask
 
-  task automatic reorder_seed(output real rates [2], output real padding, output real returned);
-    int     first;
-    int     last;
-    longint held = 0;
-    longint held_sum = 0;
-    longint pads = 0;
-    longint slots = 0;
+  // link and core allotments of the reorder and classes parts
+  function automatic void steady_partners();
     link_allotment = 8;
     ltx_allotment = 64;
     // a credit is seen 1 or 2 lclk after the last beat of its flit
@@ -1828,25 +1895,33 @@ module gim_proxy_tb;
     req_allotment[0] = 128;
     req_allotment[1] = 128;
     req_credit_spread = 1;
-    // taken by the proxy 4 to 24 hclk after the request
-    core_rt_min = 3;
-    core_rt_max = 23;
-    power_up();
-    standard_segments(32);
-    gen_source_base = 12'h100;
-    gen_source_count = 4;
-    gen_class_sources = 1;
-    gen_alternate = 1;
-    gen_auto = 1;
+  endfunction
+
+  // 20,000 completions after 3,000 of warm-up
+  task automatic steady_measure(bit at_issue, output real rates [2], output real padding, output real returned);
+    int     first;
+    int     last;
+    longint held = 0;
+    longint held_sum = 0;
+    longint pads = 0;
+    longint slots = 0;
     while (cpl_seen < 23000)
       tick();
+    core_key_held = 0;
     wait_idle();
     check_counters();
 
     first = edge_of_completion(3000);
     last = edge_of_completion(23000);
-    rates[0] = rate_aligned(first, last, 1);
-    rates[1] = rate_in_flight(first, last);
+    // In the classes workload the header count between two rises of lrx_ready varies by one even at the full rate,
+    // so both rates are matched at hclk edges against hreq, where a proxy at full rate issues two at every edge.
+    if (at_issue) begin
+      rates[0] = rate_matched(first, last, 0, rec_headers, rec_issued, 1);
+      rates[1] = rate_matched(first, last, 0, rec_issued, rec_cpl);
+    end else begin
+      rates[0] = rate_aligned(first, last, 1);
+      rates[1] = rate_matched(first, last, 1, rec_headers, rec_cpl);
+    end
     for (int e = 1; e < last; e++) begin
       held += rec_returned[e] - rec_cpl[e];
       if (e >= first) begin
@@ -1859,25 +1934,59 @@ module gim_proxy_tb;
     returned = real'(held_sum) / real'(last - first);
   endtask
 
-  task automatic reorder_report(int value, output real lowest);
+  task automatic reorder_seed(output real rates [2], output real padding, output real returned);
+    steady_partners();
+    // taken by the proxy 4 to 24 hclk after the request
+    core_rt_min = 3;
+    core_rt_max = 23;
+    power_up();
+    standard_segments(32);
+    gen_source_base = 12'h100;
+    gen_source_count = 4;
+    gen_class_sources = 1;
+    gen_alternate = 1;
+    gen_auto = 1;
+    steady_measure(0, rates, padding, returned);
+  endtask
+
+  task automatic classes_seed(output real rates [2], output real padding, output real returned);
+    steady_partners();
+    core_rt_min = 8;
+    core_rt_max = 8;
+    core_key_spread = classes_spread;
+    core_key_held = classes_held;
+    power_up();
+    standard_segments(32);
+    // request n is a write when n is odd and comes from source 0x500 + n mod 12
+    gen_source_base = 12'h500;
+    gen_source_cycle = 12;
+    gen_auto = 1;
+    steady_measure(1, rates, padding, returned);
+  endtask
+
+  task automatic steady_report(string part, int value, output real lowest);
     real rates [2];
     real padding;
     real returned;
-    reorder_seed(rates, padding, returned);
+    if (part == "classes")
+      classes_seed(rates, padding, returned);
+    else
+      reorder_seed(rates, padding, returned);
     lowest = rates[0] < rates[1] ? rates[0] : rates[1];
-    $display("reorder seed %0d: requests in %0.3f%%, completions out %0.3f%%, lowest %0.3f%%", value,
-             rates[0], rates[1], lowest);
-    $display("reorder seed %0d: padding in %0.1f%% of egress payload slots, %0.1f completions back from the core and not yet sent on average",
-             value, padding, returned);
-    $display("reorder seed %0d: %0d free completions waited while egress padded, at most %0d lclk and %0d padding slots",
-             value, padded_count, padded_wait_max, padded_slots_max);
+    $display("%s seed %0d: requests in %s%%, completions out %s%%, lowest %s%%", part, value, percent(rates[0]),
+             percent(rates[1]), percent(lowest));
+    $display("%s seed %0d: padding in %0.1f%% of egress payload slots, %0.1f completions back from the core and not yet sent on average",
+             part, value, padding, returned);
+    $display("%s seed %0d: %0d free completions waited while egress padded, at most %0d lclk and %0d padding slots",
+             part, value, padded_count, padded_wait_max, padded_slots_max);
     if (rates[0] < 100.0)
-      fail($sformatf("reorder seed %0d: requests in %0.3f%%, below one per lclk cycle", value, rates[0]));
+      fail($sformatf("%s seed %0d: requests in %s%%, below one per lclk cycle", part, value, percent(rates[0])));
     if (rates[1] < 100.0)
-      fail($sformatf("reorder seed %0d: completions out %0.3f%%, below one per lclk cycle", value, rates[1]));
+      fail($sformatf("%s seed %0d: completions out %s%%, below one per lclk cycle", part, value,
+                     percent(rates[1])));
   endtask
 
-  task automatic test_reorder();
+  task automatic test_steady(string part);
     real lowest;
     real seed_lowest [$];
     foreach (seeds[i]) begin
@@ -1885,10 +1994,10 @@ module gim_proxy_tb;
         report_run();
         fresh_start(seeds[i]);
       end
-      reorder_report(seeds[i], lowest);
+      steady_report(part, seeds[i], lowest);
       seed_lowest.push_back(lowest);
     end
-    print_lowest("reorder", seed_lowest);
+    print_lowest(part, seed_lowest);
   endtask
 
   task automatic test_latency();
@@ -2340,9 +2449,9 @@ module gim_proxy_tb;
       tick(2500);
       rate = rate_aligned(start + 800, int'(cycle), 1);
     end
-    $display("violation: requests in %0.3f%% with one source violating", rate);
+    $display("violation: requests in %s%% with one source violating", percent(rate));
     if (rate < 100.0)
-      fail($sformatf("requests in fell to %0.3f%% with one source violating", rate));
+      fail($sformatf("requests in fell to %s%% with one source violating", percent(rate)));
 
     // events dropped on a full queue
     gen_bad_source_pct = 0;
@@ -2866,13 +2975,13 @@ module gim_proxy_tb;
     while (mgt_queue.size() > 0)
       tick();
     rate = rate_aligned(int'(mgt_first_transfer) + 16, int'(mgt_last_transfer), 1);
-    $display("mgmt: requests in %0.3f%% during the rewrite, rewrite took %0d lclk, longest segment write wait %0d lclk",
-             rate, mgt_last_transfer - mgt_first_transfer + 4, mgt_wait_max);
+    $display("mgmt: requests in %s%% during the rewrite, rewrite took %0d lclk, longest segment write wait %0d lclk",
+             percent(rate), mgt_last_transfer - mgt_first_transfer + 4, mgt_wait_max);
     if (mgt_last_transfer - mgt_first_transfer + 4 > 1024 + 16)
       fail($sformatf("mgmt: 256 segment writes took %0d lclk cycles, not the 1,024 of the full qclk rate",
                      mgt_last_transfer - mgt_first_transfer + 4));
     if (rate < 75.0)
-      fail($sformatf("mgmt: requests in fell to %0.3f%% during the rewrite, below 75%%", rate));
+      fail($sformatf("mgmt: requests in fell to %s%% during the rewrite, below 75%%", percent(rate)));
     tick(17);
 
     // every entry in use
@@ -2902,12 +3011,12 @@ module gim_proxy_tb;
     rate = rate_aligned(start + 1500, int'(cycle), 1);
     wait_idle();
     check_counters();
-    $display("roundtrip: requests in %0.3f%%, most tags at the core %0d read %0d write, bank skew %0d read %0d write",
-             rate, in_use_max[0], in_use_max[1], bank_skew_max[0], bank_skew_max[1]);
+    $display("roundtrip: requests in %s%%, most tags at the core %0d read %0d write, bank skew %0d read %0d write",
+             percent(rate), in_use_max[0], in_use_max[1], bank_skew_max[0], bank_skew_max[1]);
     $display("roundtrip: reads take %0.1f lclk from header to egress on average",
              real'(read_hold_sum) / real'(read_hold_count));
     if (rate < 100.0)
-      fail($sformatf("roundtrip: requests in %0.3f%% with a 200-cycle core round trip", rate));
+      fail($sformatf("roundtrip: requests in %s%% with a 200-cycle core round trip", percent(rate)));
 
     // rst_n in mid-traffic must leave every bank of each class full
     core_rt_min = 10;
@@ -2960,6 +3069,7 @@ module gim_proxy_tb;
     rec_pad_slots = {0};
     rec_payload = {0};
     rec_taken = {0};
+    rec_issued = {0};
     rec_returned = {0};
     rec_hclk = {0};
     pclk_period_ns = 10.0 + 0.013 * real'(rng.range(0, 7));
@@ -2987,6 +3097,8 @@ module gim_proxy_tb;
     seed_name = test_name;
     if ($value$plusargs("reorder_seeds=%s", list))
       split_seeds("reorder_seeds", list, reorder_seeds);
+    if ($value$plusargs("classes_seeds=%s", list))
+      split_seeds("classes_seeds", list, classes_seeds);
     if (!$value$plusargs("seeds=%s", list)) begin
       seeds.push_back(seed);
       return;
@@ -3000,6 +3112,8 @@ module gim_proxy_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("classes_spread=%d", classes_spread));
+    void'($value$plusargs("classes_held=%d", classes_held));
     read_seeds();
     pclk_phase = seed_start(seed);
     fork
@@ -3008,19 +3122,20 @@ module gim_proxy_tb;
     join_none
 
     case (test_name)
-      "workload":   begin cycle_limit = 20000; test_workload();   end
-      "reorder":    begin cycle_limit = 60000; test_reorder();    end
-      "latency":    begin cycle_limit = 12000; test_latency();    end
-      "order":      begin cycle_limit = 80000; test_order();      end
-      "violation":  begin cycle_limit = 30000; test_violation();  end
-      "starve":     begin cycle_limit = 20000; test_starve();     end
-      "reset_link": begin cycle_limit = 20000; test_reset_link(); end
-      "reset_apb":  begin cycle_limit = 12000; test_reset_apb();  end
-      "reset_both": begin cycle_limit = 30000; test_reset_both(); end
-      "phase":      begin cycle_limit = 12000; test_phase();      end
-      "errors":     begin cycle_limit = 12000; test_errors();     end
-      "mgmt":       begin cycle_limit = 12000; test_mgmt();       end
-      "roundtrip":  begin cycle_limit = 12000; test_roundtrip();  end
+      "workload":   begin cycle_limit = 20000; test_workload();        end
+      "reorder":    begin cycle_limit = 60000; test_steady("reorder"); end
+      "classes":    begin cycle_limit = 60000; test_steady("classes"); end
+      "latency":    begin cycle_limit = 12000; test_latency();         end
+      "order":      begin cycle_limit = 80000; test_order();           end
+      "violation":  begin cycle_limit = 30000; test_violation();       end
+      "starve":     begin cycle_limit = 20000; test_starve();          end
+      "reset_link": begin cycle_limit = 20000; test_reset_link();      end
+      "reset_apb":  begin cycle_limit = 12000; test_reset_apb();       end
+      "reset_both": begin cycle_limit = 30000; test_reset_both();      end
+      "phase":      begin cycle_limit = 12000; test_phase();           end
+      "errors":     begin cycle_limit = 12000; test_errors();          end
+      "mgmt":       begin cycle_limit = 12000; test_mgmt();            end
+      "roundtrip":  begin cycle_limit = 12000; test_roundtrip();       end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
