@@ -729,9 +729,13 @@ shown.
        placement estimate (28 levels, ``follow_next[1]`` to itself), the
        walker +112.0 ps. A shared lookup behind an and-or index read
        +16.4 ps, and handing the chain to the walker +82.6 ps with the
-       walker at +89.4, and both changed the walker's fan-in. The target
-       of 10% of the hclk period (200 ps) on the estimate is missed by
-       every attempt, and release 1.0 itself read +118.0 there. Open.
+       walker at +89.4, and both changed the walker's fan-in. The rules
+       by class then brought it to +23.5 ps. Registers that keep the
+       looked-up tags as one-hot halves, so that no lookup starts with a
+       decoder, and the picks by class read +114.7 ps (a completion tag to
+       ``walk_next_low``, 32 levels; runs/release-classes). The target of
+       10% of the hclk period (200 ps) on the estimate is missed by every
+       attempt, and release 1.0 itself read +118.0 there. Open.
      - placement of the patched RTL, three attempts (runs/ordering-eco);
        setup at SS after the ECO's repair and route in its sign-off
    * - R17
@@ -839,3 +843,112 @@ source, reset and the room flag were found sound.
      - lesser
      - None. The rate of those mixes is not measured.
      - not covered
+
+
+Release picks by class
+======================
+
+The per-class picks, the trade and the pick ages (the gim_proxy plan,
+section Release rules by class) were worked through against the
+requirements and the plan alone, edge by edge, with these cases: twelve
+sources of which six only read and six only write, sources that send both
+classes, reads only, writes only, a slow egress with many done heads, a
+single chain, error completions, starvation of either class, order per
+source and reset. Sources that send both classes, reads only, writes only,
+a single chain, error completions, order per source and reset were found
+sound. R24 and R25 come from the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - After both resets, 32 open segments. Request n is a write when n is
+       odd and comes from source 0x500 + (n mod 12), at the link's rate, and
+       the core reorders within a spread of 23 keys and holds 20 ready
+       completions. One search over all tags gave the first ready head above
+       one pointer and the highest ready head, which is a write whenever a
+       write is ready, and kept picks were never replaced. With both picks
+       writes and reads wanted, the walker released one source's writes two
+       per edge for twelve edges. Completions leave at 0.934 per lclk cycle
+       with 19.8% of the egress padded.
+     - serious
+     - Picks by class: a pointer per class, slot 0 takes the wanted class
+       and slot 1 the other when both have a ready head, slot 1 beside a kept
+       pick takes the other class, and two kept picks of the unwanted class
+       trade pick 1 for a head of the wanted one.
+     - the workload run's classes part, seeds 15 and 16, which fails on the
+       RTL before the change (91.957%) and passes after it at NUM_SRC_SLOTS
+       32 and 96 (100.000%); the four other counts of sources and core
+       settings of the same workload (runs/release-classes)
+   * - R25
+     - A trade hands back a pick that was a first pick, so its class pointer
+       already stands on it and it waits for a whole turn of the pointer. In
+       the starve run's slow egress phase a write then leaves after 542 to
+       817 other completions.
+     - serious
+     - The pointer stops just below each first pick, so a pick handed back
+       is the next first pick of its class.
+     - the starve run (at most 512 other completions between the time a
+       completion is free and its egress)
+   * - R26
+     - Readers and writers whose chains stay done: the walker on a reader's
+       chain, and the two picks on two writers' chains, each pick followed
+       into slot 0 by its done successor. No slot ever empties, so no first
+       pick is taken, and a ready write head of a fourth source is never
+       picked while the three keep sending.
+     - serious
+     - Each pick carries its age, which passes to a successor that follows
+       it into slot 0. A due pick 0 takes lane 1, and its successor is not
+       kept while another head of its class is ready, so slot 1 then takes
+       a first pick.
+     - not at the ports: no bench run builds this case, and the interface
+       specification bounds no wait
+   * - R27
+     - The age counted only edges in slot 1 and was reset when the class
+       order moved the pick to slot 0 and back, so a pick moved every few
+       edges never came due.
+     - serious
+     - The age moves with the pick between the slots.
+     - not at the ports, as R26; the bench's bound of 512 other completions
+       is the only check of a wait
+   * - R28
+     - A trade limited to picks above their pointer is barred whenever pick
+       1 was the last first pick of its class, which is the usual case, so
+       two kept picks of one class hold the other class back behind a
+       chain.
+     - moderate
+     - The limit is dropped, because the pointer now stops below each first
+       pick (R25). A pick can then be handed back more than once. Each
+       trade needs both picks of one class while the other class waits, so
+       the pointer of that class still moves at the next first pick that
+       finds the handed-back pick in a slot. This is argued, not proved.
+     - the classes workload at the five settings below and the starve run
+       (runs/release-classes)
+   * - R29
+     - An age that grows over edges stopped by the room flag makes both
+       picks due during a long hold of the egress.
+     - lesser
+     - The age holds over a stopped edge.
+     - the starve run's egress holds
+   * - R30
+     - The plan left undefined a due pick, a second pick equal to the first
+       and slot 1 kept with slot 0 empty.
+     - lesser
+     - The plan defines the due pick and the second pick. Slot 1 holds a
+       pick only while slot 0 holds one, because every load fills slot 0
+       first.
+     - the ordering model (model/notes.rst)
+   * - R31
+     - The estimate adds the release registers of the last edge, so the
+       wanted class lags one edge, and the settled pattern can differ from
+       two reads and then three edges of a read and a write.
+     - lesser
+     - None. The pattern was not worked out again. The rate is measured by
+       the bench instead.
+     - the workload run's three rate parts

@@ -168,6 +168,13 @@ before this RTL is written. One model holds the messages. The other follows
 the ordering pipeline cycle by cycle, with allocation, gearbox staging and
 enqueue as separate steps and a completion allowed in each.
 
+Every register that holds a tag to be looked up (the walker's next tag,
+the successors of both picks, the follow slot 0 successor and follow slots
+0 and 2) also keeps the tag's two halves as 16-bit one-hot codes, loaded at
+the same edge. The done, successor and error lookups are and-or trees of
+sixteen groups of sixteen that take these codes directly, so no lookup
+starts with a decoder and the index fan-out is driven from flops.
+
 A tag left in follow slot 0 after a walk from a lone pick, or after a
 follow walk, is held with its successor, read by a successor lookup of its
 own two steps ahead of ``pick0_succ`` or ``follow_next``, as the walker
@@ -191,10 +198,29 @@ edge. At each edge it adds the cost of the two release registers (five for a
 read, one for a write or an error completion), takes off seven, stops at 0
 and 31, and holds its value over an edge at which the room flag stopped the
 release. ``hrst`` clears it. The release wants writes while the estimate is
-above zero and reads otherwise. Every term of the rules below comes from
-registers, so none of them lies behind the pick search or the successor
-lookups.
+above zero and reads otherwise. The class wanted at the next edge is worked
+out from registers, so it does not lie behind the pick search or the
+successor lookups.
 
+Each class has a pick pointer of its own. The first pick of a class is its
+first ready head above that pointer, or its lowest ready head when none lies
+above, and the pointer stops just below each first pick that a slot takes,
+so a pick that is handed back is the next first pick of its class. The
+second pick of a class is its highest ready head. The picks are placed as
+follows.
+
+- Both pick slots empty: slot 0 takes the first pick of the class wanted
+  at the next edge, or of the other class when the wanted one has no ready
+  head. Slot 1 takes the first pick of the other class, or the second of
+  the same class when the other class has none.
+- Slot 0 kept and slot 1 empty: slot 1 takes the first pick of the class
+  that slot 0 does not hold, or of the same class when the other has no
+  ready head.
+- Both picks kept, both of the class that is not wanted at the next edge,
+  and a head of the other class ready: slot 0 takes the first pick of the
+  other class, the old pick 0 moves to slot 1, and the old pick 1 is handed
+  back and is a head again at the next edge. No trade is made with a due
+  pick.
 - The walker gives lane 1 to pick 0 when its next tag is of the class that
   is not wanted and pick 0 is of the wanted one, as it does after eight
   walks of two in a row. It keeps its own tag in lane 0 and its chain.
@@ -205,14 +231,22 @@ lookups.
 - Two picks that are both kept are ordered so that pick 0 is of the class
   wanted at the next edge, and a kept pick 1 of the wanted class goes ahead
   of a successor of the other class.
-- A pick kept in slot 1 for eight edges moves to slot 0 whatever its class,
-  is not moved back, and takes lane 1 at the next edge, so no head waits
-  behind the class order for more than nine edges.
+- Each pick carries its age in edges since the search took it. The age
+  moves with the pick between the slots, passes to a successor that follows
+  the pick into slot 0, and holds over an edge that the room flag stopped.
+  A pick of age seven is due. A due pick 1 moves to slot 0, and a due pick
+  0 takes lane 1 at the next edge. Its successor is then not kept while
+  another head of the same class is ready, so neither the class order nor
+  a chain in slot 0 holds a head back for long.
 - No lane is held back for the class. A lane takes the other class, or the
   walker's next tag, when the wanted class has nothing ready, so one chain
   alone still leaves two tags per edge and a single class runs at the
   link's rate. A follow walk takes both lanes only with the walker and both
   picks empty.
+
+With a head of each class ready, the picks therefore hold one of each, and
+a wanted head that arrives while both picks hold the other class takes a
+slot at the next edge, whatever the walker holds.
 
 With both classes waiting the release settles at two reads and then a read
 and a write at three edges, 28 slots in four edges, which keeps the egress
@@ -220,8 +254,10 @@ full. The estimate is open loop and counts slots, not beats, so it does not
 see the flit headers or a link that takes less than seven slots per hclk
 cycle. It only orders the lanes. The release room flag from ``gim_trk``
 still stops both lanes when the release queue cannot take two more pairs.
-The lookup of follow slot 0 stays the hclk path with the least margin on the
-placement estimate (design review R16).
+On the placement estimate the hclk path with the least margin runs from a
+completion tag through the walker's ready flag and its successor lookup to
+the walker's next tag, at +114.7 ps (runs/release-classes, design review
+R16).
 
 
 Memories
@@ -835,9 +871,12 @@ runs.
    * - ``+test=workload``
      - sustained 50% mix at saturation, then writes only and reads only,
        then the reorder workload (reads and writes alternating, readers and
-       writers on separate sources, completions out of order),
-       ``FIGURE throughput_pct`` as the lowest measured rate against the
-       binding rate, activity for power
+       writers on separate sources, completions out of order) and the
+       classes workload (twelve sources in turn, six that only read and six
+       that only write, a core that reorders within a spread of 23 and holds
+       20 completions), ``FIGURE throughput_pct`` as the lowest measured
+       rate against the binding rate, floored to three decimals, activity
+       for power
    * - ``+test=latency``
      - isolated reads and writes, ``FIGURE req_latency_cycles``
    * - ``+test=order``

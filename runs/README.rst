@@ -273,7 +273,7 @@ cells, taps and macros over the core.
      - not read
    * - layout-second
      - 990de7c
-     - ECO route round 4 running when recorded; rounds 1 to 3 left 161, 61, 106
+     - stopped after the ECO's route round 4; rounds 1 to 4 left 161, 61, 106, 106
      - not read
      - -272.9 / not read at 5_2_route; +17.6 after the ECO sessions
      - not read
@@ -396,7 +396,9 @@ layout-rules is the first whole flow on that RTL, which stopped in the
 ECO's third route round. layout-second is the second, at f7c0ad7 from the
 one-hot placement, with the clock group held firm through the tree build
 and the late branches trimmed; its ECO route rounds did not converge, and
-the last allowed round was running when recorded. The RTL of a482288 was synthesized with
+the make stopped after the last allowed round. release-classes records the
+picks by class and the one-hot lookups, judged on the bench's classes
+workload, and takes their RTL through placement. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292

@@ -91,11 +91,15 @@ Route rounds on the held wiring:
 - Round 3 moved five more ordering-table cells (at most 0.4 um) and routed
   74 nets, and left 106 violations, 77 nets named (182, 143 and 106 over
   its last passes).
-- Round 4, the last that the make allows (ECO_ROUNDS), was running at
-  21:35, when this record was written; a round that leaves any violation
-  there stops the make.
+- Round 4, the last that the make allows (ECO_ROUNDS), moved three more
+  ordering-table cells, routed 88 nets and again left 106 violations, 77
+  nets named, and the make stopped there::
 
-The rounds do not converge on this block (161, 61, 106), where
+     eco: 106 routing violations left, 1 in the routed database
+     eco: violations left after 4 rounds
+     make: *** [Makefile:158: .../base/5_3_eco.odb] Error 1
+
+The rounds do not converge on this block (161, 61, 106, 106), where
 layout-rules' went 77, 43 and then stopped. The violations lie in the
 ordering table's band, among the cells that the sessions resized and the
 wires that they reopened; the cause was not traced further in this run.
@@ -110,6 +114,6 @@ What this run does not show
 - The clock figures above are the tree stage's, on the placement's
   estimate; the insertion limit of 420 ps is judged by ``make clock-check``
   on the final database, which has not run.
-- The route rounds did not converge (161, 61 and 106 violations after
-  rounds 1 to 3), on a block whose routed setup before the ECO was 105 ps
+- The route rounds did not converge (161, 61, 106 and 106 violations after
+  rounds 1 to 4, and the make stopped), on a block whose routed setup before the ECO was 105 ps
   worse than layout-rules'.
