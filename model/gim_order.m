@@ -8,6 +8,8 @@ const
   QUEUE_DEPTH: 4;
   RSP_DEPTH: 2;
   NONE: NUM_TAG;
+  READ_TAGS: (NUM_TAG + 1) / 2;
+  WRITE_TAGS: NUM_TAG / 2;
 
   -- gim_ord acts on a room flag registered one hclk edge earlier, so a
   -- second pair of releases can land after the count that granted it. The
@@ -24,10 +26,11 @@ const
   -- 5 orders the kept picks by class by swapping their tags but not their
   --   successor registers,
   -- 6 keeps a pick's done successor in pick slot 0 beside the walker and
-  --   also leaves it in follow slot 2
+  --   also leaves it in follow slot 2,
+  -- 7 never makes the pick given up in a trade a head again
   MUTANT: 0;
 
-  -- edges a pick waits in slot 1 before it is due
+  -- pick age at which a pick is due, where the age stops
   PICK_DUE: 7;
 
   -- requests taken in all, 0 for no limit
@@ -44,8 +47,10 @@ type
   count_t: 0..NUM_TAG;
   rank_t: 0..NUM_TAG+1;
   bank_t: 0..NUM_BANK-1;
-  wait_t: 0..PICK_DUE;
+  age_t: 0..PICK_DUE;
   sent_t: 0..REQUEST_LIMIT;
+  read_place_t: 0..READ_TAGS-1;
+  write_place_t: 0..WRITE_TAGS-1;
 
   request_t: record
     valid: boolean;
@@ -136,8 +141,8 @@ type
     walker: walker_t;
     pick0: pick_t;
     pick1: pick_t;
-    pick0_due: boolean;
-    pick1_wait: wait_t;
+    pick0_age: age_t;
+    pick1_age: age_t;
     rel_queue: queue_t;
     rsp_queue: queue_t;
     ghost: array[tag_t] of ghost_t;
@@ -342,6 +347,50 @@ begin
   endif;
 end;
 
+-- a ready head, seen before the edge
+function candidate(s: state_t; u: tag_t): boolean;
+begin
+  return s.ord[u].head & s.ord[u].done;
+end;
+
+-- a ready head that the edge does not release
+function ready(old: state_t; s: state_t; u: tag_t): boolean;
+begin
+  return old.ord[u].head & old.ord[u].done & s.ord[u].live;
+end;
+
+-- first pick of a class: its first ready head above the pointer, else its
+-- first from the bottom
+function class_first(old: state_t; s: state_t; w: boolean; p: tag_t): tag_or_none_t;
+begin
+  for u: tag_t do
+    if u > p & is_write(u) = w & ready(old, s, u) then return u; endif;
+  end;
+  for u: tag_t do
+    if is_write(u) = w & ready(old, s, u) then return u; endif;
+  end;
+  return NONE;
+end;
+
+-- second pick of a class: its last ready head, or its first from the bottom
+-- when the last is the first pick
+function class_second(old: state_t; s: state_t; w: boolean; first: tag_or_none_t): tag_or_none_t;
+var low: tag_or_none_t;
+    high: tag_or_none_t;
+begin
+  low := NONE;
+  high := NONE;
+  for u: tag_t do
+    if is_write(u) = w & ready(old, s, u) then
+      if low = NONE then low := u; endif;
+      high := u;
+    endif;
+  end;
+  if low = high then return NONE; endif;
+  if high = first then return low; endif;
+  return high;
+end;
+
 -- a done head left behind at the last edge, or NONE
 function fresh_done(old: state_t): tag_or_none_t;
 begin
@@ -374,7 +423,7 @@ begin
   push(s.rel_queue, t);
 end;
 
-procedure step(pick_high: boolean; want_write: boolean; want_next: boolean);
+procedure step(read_pointer: tag_t; write_pointer: tag_t; want_write: boolean; want_next: boolean);
 var old: state_t;
     k: slot_t;
     matched: boolean;
@@ -389,17 +438,24 @@ var old: state_t;
     f: tag_or_none_t;
     swap: boolean;
     ordered: boolean;
-    due: boolean;
+    due0: boolean;
+    due1: boolean;
+    age0: age_t;
+    age1: age_t;
+    held_age: age_t;
     before_succ: boolean;
     ready: boolean;
     taken: boolean;
-    kept: boolean;
-    picks_taken: boolean;
     chained: boolean;
+    fresh_write: boolean;
+    single_write: boolean;
+    read_first: tag_or_none_t;
+    write_first: tag_or_none_t;
+    chosen: tag_or_none_t;
+    other: tag_or_none_t;
     keep0: pick_t;
     keep1: pick_t;
     held: pick_t;
-    u: tag_t;
     cur_stage: stage_t;
     staged: stage_t;
     same_prev: boolean;
@@ -517,7 +573,7 @@ begin
   endif;
 
   for j: slot_t do
-    if st.slot[j].count = 0 & (MUTANT = 0 | MUTANT = 2) then
+    if st.slot[j].count = 0 & MUTANT != 1 & MUTANT != 3 then
       undefine st.slot[j].id;
       undefine st.slot[j].last;
     endif;
@@ -550,15 +606,17 @@ begin
     -- Kept picks swap when only pick 1 is of the class wanted at the next
     -- edge, or when pick 1 is due, unless a lane takes a pick. A due pick 0
     -- is never moved.
-    due := old.pick1.valid & old.pick1_wait = PICK_DUE;
-    ordered := old.pick0.valid & old.pick1.valid & !old.pick0_due
-               & (due | (is_write(old.pick0.tag) != want_next & is_write(old.pick1.tag) = want_next));
+    due0 := old.pick0.valid & old.pick0_age = PICK_DUE;
+    due1 := old.pick1.valid & old.pick1_age = PICK_DUE;
+    age0 := old.pick0_age;
+    age1 := old.pick1_age;
+    ordered := old.pick0.valid & old.pick1.valid & !due0
+               & (due1 | (is_write(old.pick0.tag) != want_next & is_write(old.pick1.tag) = want_next));
     before_succ := false;
     if old.pick0.valid & old.pick1.valid & old.pick0.has_succ then
       before_succ := is_write(old.pick0.succ) != want_next & is_write(old.pick1.tag) = want_next;
     endif;
     taken := false;
-    kept := false;
 
     st.room := old.rel_queue.count <= ROOM_LIMIT;
     for t: tag_t do
@@ -575,7 +633,7 @@ begin
         ready := false;
         if old.walker.has_next then ready := old.ord[old.walker.next].done; endif;
         if ready & old.pick0.valid
-           & (old.pick0_due
+           & (due0
               | (is_write(old.walker.next) != want_write & is_write(old.pick0.tag) = want_write)) then
           -- yield: the walker keeps its next tag and lane 1 takes the pick
           taken := true;
@@ -648,19 +706,22 @@ begin
       endif;
 
       -- Lane 1 takes pick 0 beside the walker. Its done successor takes pick
-      -- slot 0 and pick 1 stays, unless pick 1 is due or is of the wanted
-      -- class beside a successor of the other.
+      -- slot 0 with the age of pick 0 and pick 1 stays, unless pick 1 is due,
+      -- pick 1 is of the wanted class beside a successor of the other, or
+      -- pick 0 is due beside a ready head of the successor's class.
       if taken then
         r1 := old.pick0.tag;
         ordered := false;
-        if chain(old, old.pick0) & !due & !before_succ then
-          kept := true;
+        if chain(old, old.pick0) & !due1 & !before_succ
+           & !(due0 & exists u: tag_t do candidate(old, u) & is_write(u) = is_write(old.pick0.succ) endexists)
+        then
           load_pick(keep0, old, old.pick0.succ);
           keep1 := old.pick1;
           if MUTANT = 6 then follow_pick(st, old, old.pick0, false, true); endif;
         else
           follow_pick(st, old, old.pick0, false, true);
           keep0 := old.pick1;
+          age0 := old.pick1_age;
           undefine keep1;
           keep1.valid := false;
         endif;
@@ -706,35 +767,66 @@ begin
       keep0 := keep1;
       keep1 := held;
     endif;
-
-    -- pick age, counted while pick 1 stays in its slot
-    picks_taken := old.room & (!old.walker.valid | taken);
-    st.pick0_due := (due & !(old.room & !old.walker.valid) & !kept & (taken | ordered))
-                    | (old.pick0_due & old.pick0.valid & !picks_taken & !ordered);
-    if old.pick1.valid & ((!picks_taken & !ordered) | kept) then
-      if !due then st.pick1_wait := old.pick1_wait + 1; endif;
-    else
-      st.pick1_wait := 0;
+    if ordered then
+      held_age := age0;
+      age0 := age1;
+      age1 := held_age;
     endif;
 
-    -- refill the picks from the done heads, from either end of the tags
+    -- kept picks age at an edge that releases, up to due
+    if old.room then
+      if age0 < PICK_DUE then age0 := age0 + 1; endif;
+      if age1 < PICK_DUE then age1 := age1 + 1; endif;
+    endif;
+
+    -- refill the empty pick slots, each class from its own pointer
+    if !keep0.valid & keep1.valid then error "pick slot 1 kept without slot 0"; endif;
+    read_first := class_first(old, st, false, read_pointer);
+    write_first := class_first(old, st, true, write_pointer);
     if !keep0.valid then
-      keep0 := keep1;
-      undefine keep1;
-      keep1.valid := false;
-    endif;
-    for i: tag_t do
-      u := pick_high ? NUM_TAG - 1 - i : i;
-      if old.ord[u].head & old.ord[u].done & st.ord[u].live then
-        if !keep0.valid then
-          load_pick(keep0, st, u);
-          st.ord[u].head := false;
-        elsif !keep1.valid then
-          load_pick(keep1, st, u);
-          st.ord[u].head := false;
+      -- slot 0 takes the class wanted at the next edge, slot 1 the other
+      fresh_write := want_next ? (write_first != NONE) : (read_first = NONE);
+      chosen := fresh_write ? write_first : read_first;
+      if chosen != NONE then
+        load_pick(keep0, st, chosen);
+        st.ord[chosen].head := false;
+        age0 := 0;
+        age1 := 0;
+        if read_first != NONE & write_first != NONE then
+          other := fresh_write ? read_first : write_first;
+        else
+          other := class_second(old, st, fresh_write, chosen);
+        endif;
+        if other != NONE then
+          load_pick(keep1, st, other);
+          st.ord[other].head := false;
         endif;
       endif;
-    end;
+    elsif !keep1.valid then
+      single_write := is_write(keep0.tag) ? (read_first = NONE) : (write_first != NONE);
+      other := single_write ? write_first : read_first;
+      if other != NONE then
+        load_pick(keep1, st, other);
+        st.ord[other].head := false;
+        age1 := 0;
+      endif;
+    else
+      -- Two kept picks of the unwanted class trade slot 1 for the other
+      -- class. The pick given up is a head again at the next edge.
+      other := is_write(keep0.tag) ? read_first : write_first;
+      if !due0 & !due1 & other != NONE
+         & is_write(keep0.tag) = is_write(keep1.tag) & is_write(keep0.tag) != want_next then
+        if MUTANT != 7 then st.ord[keep1.tag].head := true; endif;
+        keep1 := keep0;
+        load_pick(keep0, st, other);
+        st.ord[other].head := false;
+        age1 := age0;
+        age0 := 0;
+      endif;
+    endif;
+
+    st.pick0_age := keep0.valid ? age0 : 0;
+    st.pick1_age := keep1.valid ? age1 : 0;
     st.pick0 := keep0;
     st.pick1 := keep1;
 
@@ -767,8 +859,8 @@ begin
   st.walker.valid := false;
   st.pick0.valid := false;
   st.pick1.valid := false;
-  st.pick0_due := false;
-  st.pick1_wait := 0;
+  st.pick0_age := 0;
+  st.pick1_age := 0;
   st.rel_queue.count := 0;
   st.sent := 0;
   st.rsp_queue.count := 0;
@@ -822,12 +914,12 @@ end;
 -- packer has room, and the packer's own pace delays it.
 
 -- The wanted class comes from the egress slot estimate, which is left out.
--- The class for the walker and the class for the pick order are drawn at
--- every edge where they can change the outcome, each on its own, which
--- covers every sequence of want_write in the design.
+-- The class for the walker and the class for the picks are drawn at every
+-- edge where they can change the outcome, each on its own, which covers
+-- every sequence of want_write in the design.
 function class_yield_open(): boolean;
 begin
-  if !(st.phase = 1 & st.room & st.walker.valid & st.pick0.valid & !st.pick0_due) then return false; endif;
+  if !(st.phase = 1 & st.room & st.walker.valid & st.pick0.valid & st.pick0_age != PICK_DUE) then return false; endif;
   if !st.walker.has_next then return false; endif;
   return st.ord[st.walker.next].done & is_write(st.walker.next) != is_write(st.pick0.tag);
 end;
@@ -840,13 +932,38 @@ begin
   return is_write(st.pick0.succ) != is_write(st.pick1.tag);
 end;
 
-ruleset pick_high: boolean; want_write: boolean; want_next: boolean do
+-- pick order, chain keep, trade and the class of a new pick 0
+function want_next_open(): boolean;
+begin
+  if st.phase != 1 then return false; endif;
+  if pick_order_open() then return true; endif;
+  if st.pick0.valid & st.pick1.valid & st.pick0_age != PICK_DUE & st.pick1_age != PICK_DUE
+     & (!st.room | st.walker.valid)
+     & exists u: tag_t do candidate(st, u) & is_write(u) != is_write(st.pick1.tag) endexists
+  then return true; endif;
+  return (exists u: tag_t do candidate(st, u) & is_write(u) endexists)
+         & (exists u: tag_t do candidate(st, u) & !is_write(u) endexists);
+end;
+
+-- The class pointers are drawn freely at every edge, each at a tag of its
+-- class. The top tag of a class stands for every pointer with no ready head
+-- above it. A lower tag is offered only at a ready head with another of its
+-- class above it, which gives every first pick once.
+function pointer_open(p: tag_t; top: boolean): boolean;
+begin
+  if top then return true; endif;
+  if st.phase != 1 | !candidate(st, p) then return false; endif;
+  return exists u: tag_t do u > p & is_write(u) = is_write(p) & candidate(st, u) endexists;
+end;
+
+ruleset read_place: read_place_t; write_place: write_place_t; want_write: boolean; want_next: boolean do
   rule "lclk"
-    (st.phase = 1 | !pick_high)
-    & (!want_write | class_yield_open()) & (!want_next | pick_order_open())
+    pointer_open(2 * read_place, read_place = READ_TAGS - 1)
+    & pointer_open(2 * write_place + 1, write_place = WRITE_TAGS - 1)
+    & (!want_write | class_yield_open()) & (!want_next | want_next_open())
   ==>
   begin
-    step(pick_high, want_write, want_next);
+    step(2 * read_place, 2 * write_place + 1, want_write, want_next);
   end;
 end;
 
@@ -906,7 +1023,7 @@ invariant "picks hold the successors of their tags"
                         & (st.pick1.has_succ -> st.pick1.succ = st.ord[st.pick1.tag].succ)));
 
 invariant "pick age only on kept picks"
-  (st.pick0_due -> st.pick0.valid) & (st.pick1_wait > 0 -> st.pick1.valid);
+  (st.pick0_age > 0 -> st.pick0.valid) & (st.pick1_age > 0 -> st.pick1.valid);
 
 liveness "every request drains"
   !st.chk.valid & !st.alloc.valid & !st.first.valid & !st.second.valid

@@ -207,3 +207,6 @@ What this run does not show
   leave can still wait on a full queue while the link pads, which costs a
   little rate where sources send both classes and are many.
 - R26 and R27 are not exercised at the ports.
+- The ordering model takes the new rules, and ``make model`` passes with a
+  known-bad trade that fails, but no size it checks reaches a trade, the
+  walker's class yield, the chain keep or a due pick (model/notes.rst).
