@@ -259,6 +259,18 @@ cells, taps and macros over the core.
      - not routed
      - 17,468
      - 57.1%
+   * - release-classes
+     - a0ece64
+     - 3_place
+     - +43.3 / 0
+     - +114.7 / 0
+     - 264.1, 795.5
+     - +978.7
+     - 5.9
+     - not read
+     - not routed
+     - 17,505
+     - 57.2%
    * - layout-rules
      - c21a448
      - stopped in the ECO's route round 3
