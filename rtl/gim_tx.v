@@ -40,15 +40,18 @@ module gim_tx (
   assign rdb_rd_hold = stall;
 
   // completion queue, held until the header is sent
-  reg [11:0] entry_otag [0:7];
-  reg [11:0] entry_src [0:7];
-  reg [6:0]  entry_line [0:7];
-  reg [7:0]  entry_write;
-  reg [7:0]  entry_error;
+  // Sixteen entries: the planner and the beat stages hold four to six
+  // completions whose headers are not yet sent, and with eight a run of
+  // reads filled the queue and stopped the release while the link padded.
+  reg [11:0] entry_otag [0:15];
+  reg [11:0] entry_src [0:15];
+  reg [6:0]  entry_line [0:15];
+  reg [15:0] entry_write;
+  reg [15:0] entry_error;
 
-  reg [3:0] tail;
-  reg [3:0] plan_head;
-  reg [3:0] headed;
+  reg [4:0] tail;
+  reg [4:0] plan_head;
+  reg [4:0] headed;
   reg       room;
 
   assign rsp_ready = room & ~lrst;
@@ -57,27 +60,27 @@ module gim_tx (
 
   always @(posedge lclk) begin
     if (take) begin
-      entry_otag[tail[2:0]] <= rsp_otag;
-      entry_src[tail[2:0]] <= rsp_src;
-      entry_line[tail[2:0]] <= rsp_tag[6:0];
-      entry_write[tail[2:0]] <= rsp_write;
-      entry_error[tail[2:0]] <= rsp_error;
+      entry_otag[tail[3:0]] <= rsp_otag;
+      entry_src[tail[3:0]] <= rsp_src;
+      entry_line[tail[3:0]] <= rsp_tag[6:0];
+      entry_write[tail[3:0]] <= rsp_write;
+      entry_error[tail[3:0]] <= rsp_error;
     end
   end
 
-  wire [7:0] entry_has_line = ~entry_write & ~entry_error;
+  wire [15:0] entry_has_line = ~entry_write & ~entry_error;
 
   // plan window, the next four unplanned entries
-  wire [3:0] unplanned = tail - plan_head;
+  wire [4:0] unplanned = tail - plan_head;
   reg  [3:0] present;
   reg  [3:0] has_line;
   reg  [6:0] window_line [0:3];
 
   always @(*) begin
     for (j = 0; j < 4; j = j + 1) begin
-      present[j] = (unplanned > j[3:0]);
-      has_line[j] = entry_has_line[plan_head[2:0] + j[2:0]];
-      window_line[j] = entry_line[plan_head[2:0] + j[2:0]];
+      present[j] = (unplanned > j[4:0]);
+      has_line[j] = entry_has_line[plan_head[3:0] + j[3:0]];
+      window_line[j] = entry_line[plan_head[3:0] + j[3:0]];
     end
   end
 
@@ -120,7 +123,7 @@ module gim_tx (
   wire line_start = |line_first;
   wire [2:0] line_header = cont_slots + {1'b0, line_item};
   wire [2:0] line_quarters = payload - 3'd1 - line_header;
-  wire [2:0] header_base = plan_head[2:0] - first_slot - cont_slots;
+  wire [3:0] header_base = plan_head[3:0] - {1'b0, first_slot} - {1'b0, cont_slots};
 
   // slot kinds and quarters
   reg [3:0] fill_header;
@@ -178,7 +181,7 @@ module gim_tx (
     if (lrst) begin
       beat <= 2'd0;
       cont <= 1'b0;
-      plan_head <= 4'd0;
+      plan_head <= 5'd0;
       credits <= 8'd0;
       credit_back <= 1'b0;
       credit_used <= 1'b0;
@@ -188,7 +191,7 @@ module gim_tx (
       credit_used <= advance && beat == 2'd0;
       if (advance) begin
         beat <= beat + 2'd1;
-        plan_head <= plan_head + {1'b0, started};
+        plan_head <= plan_head + {2'b0, started};
         if (line_start) begin
           cont <= 1'b1;
         end else if (cont_done) begin
@@ -209,7 +212,7 @@ module gim_tx (
   // beat stages
   // Stage 1 is at the macro inputs, stage 2 at the macro outputs, stage 3
   // in the buffer's output register. The skid mirrors the buffer's skid.
-  localparam PLAN = 28;
+  localparam PLAN = 29;
 
   wire [PLAN-1:0] plan = {beat == 2'd3, cont_done, cont_line, header_base, fill_quarter, fill_data, fill_header};
 
@@ -251,10 +254,10 @@ module gim_tx (
     end
   end
 
-  wire       send_last = stage3[27];
-  wire       send_free = stage3[26];
-  wire [6:0] send_line = stage3[25:19];
-  wire [2:0] send_base = stage3[18:16];
+  wire       send_last = stage3[28];
+  wire       send_free = stage3[27];
+  wire [6:0] send_line = stage3[26:20];
+  wire [3:0] send_base = stage3[19:16];
   wire [7:0] send_quarter = stage3[15:8];
   wire [3:0] send_data = stage3[7:4];
   wire [3:0] send_header = stage3[3:0];
@@ -265,7 +268,7 @@ module gim_tx (
   wire sent = stage3_valid & ~stall;
 
   reg [15:0] quarter_select;
-  reg [31:0] entry_select;
+  reg [63:0] entry_select;
   reg [2:0]  headers;
 
   always @(*) begin
@@ -275,8 +278,8 @@ module gim_tx (
       for (j = 0; j < 4; j = j + 1) begin
         quarter_select[4*s + j] = send_data[s] & (send_quarter[2*s +: 2] == j[1:0]);
       end
-      for (j = 0; j < 8; j = j + 1) begin
-        entry_select[8*s + j] = send_header[s] & (send_base + s[2:0] == j[2:0]);
+      for (j = 0; j < 16; j = j + 1) begin
+        entry_select[16*s + j] = send_header[s] & (send_base + s[3:0] == j[3:0]);
       end
     end
   end
@@ -291,11 +294,11 @@ module gim_tx (
         beat_next[128*s +: 128] = beat_next[128*s +: 128] | (rdb_rd_data[128*j +: 128] & {128{quarter_select[4*s + j]}});
       end
       header_fields = 27'd0;
-      for (j = 0; j < 8; j = j + 1) begin
+      for (j = 0; j < 16; j = j + 1) begin
         header_fields = header_fields | ({entry_otag[j], entry_src[j], entry_has_line[j], entry_error[j], entry_write[j]}
-                                         & {27{entry_select[8*s + j]}});
+                                         & {27{entry_select[16*s + j]}});
       end
-      beat_next[128*s +: 28] = beat_next[128*s +: 28] | {header_fields, |entry_select[8*s +: 8]};
+      beat_next[128*s +: 28] = beat_next[128*s +: 28] | {header_fields, |entry_select[16*s +: 16]};
     end
   end
 
@@ -361,11 +364,11 @@ module gim_tx (
   wire       bare_take = take & (rsp_write | rsp_error);
   wire       bare_free = (bare_tail != bare_head) & ~read_free;
   wire [4:0] bare_tail_next = bare_tail + {4'd0, bare_take};
-  wire [3:0] tail_next = tail + {3'd0, take};
+  wire [4:0] tail_next = tail + {4'd0, take};
   wire [4:0] bare_held = bare_tail_next - bare_head - {4'd0, bare_free};
 
-  wire [3:0] headed_next = headed + (sent ? {1'b0, headers} : 4'd0);
-  wire       room_next = (tail_next - headed_next != 4'd8) && (bare_held != 5'd16);
+  wire [4:0] headed_next = headed + (sent ? {2'b0, headers} : 5'd0);
+  wire       room_next = (tail_next - headed_next != 5'd16) && (bare_held != 5'd16);
 
   always @(posedge lclk) begin
     if (bare_take) begin
