@@ -733,7 +733,9 @@ shown.
        by class then brought it to +23.5 ps. Registers that keep the
        looked-up tags as one-hot halves, so that no lookup starts with a
        decoder, and the picks by class read +114.7 ps (a completion tag to
-       ``walk_next_low``, 32 levels; runs/release-classes). The target of
+       ``walk_next_low``, 32 levels), and +149.4 ps with the deeper
+       completion queue of R32 (``follow_next_low`` to itself, 30 levels;
+       runs/release-classes). The target of
        10% of the hclk period (200 ps) on the estimate is missed by every
        attempt, and release 1.0 itself read +118.0 there. Open.
      - placement of the patched RTL, three attempts (runs/ordering-eco);
@@ -952,3 +954,15 @@ sound. R24 and R25 come from the bench.
      - None. The pattern was not worked out again. The rate is measured by
        the bench instead.
      - the workload run's three rate parts
+   * - R32
+     - With the picks by class, the classes workload with 20 sources and a
+       spread of 35, or with a spread of 60 and 40 held, still loses up to
+       0.025% of the rate. The completion queue of ``gim_tx`` held eight
+       completions until their headers were sent, four to six of which sit
+       in its planner and beat stages, so a run of reads filled it, the
+       release queue's read waited and the room flag stopped the release
+       with heads ready while the link padded.
+     - moderate
+     - The queue holds 16 completions.
+     - the classes workload at six settings, seeds 15 to 20, all at
+       100.000% (runs/release-classes)

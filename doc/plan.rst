@@ -254,10 +254,13 @@ full. The estimate is open loop and counts slots, not beats, so it does not
 see the flit headers or a link that takes less than seven slots per hclk
 cycle. It only orders the lanes. The release room flag from ``gim_trk``
 still stops both lanes when the release queue cannot take two more pairs.
-On the placement estimate the hclk path with the least margin runs from a
-completion tag through the walker's ready flag and its successor lookup to
-the walker's next tag, at +114.7 ps (runs/release-classes, design review
-R16).
+``gim_tx`` holds 16 completions until their headers are sent. Its planner
+and beat stages hold four to six of them at a time, and with eight entries
+a run of reads filled the queue, so the tracker's read of the release
+queue waited and the room flag stopped the release while the link padded.
+On the placement estimate the hclk path with the least margin runs from
+the one-hot code of ``follow_next`` through two successor lookups back to
+that code, at +149.4 ps (runs/release-classes, design review R16).
 
 
 Memories

@@ -271,6 +271,18 @@ cells, taps and macros over the core.
      - not routed
      - 17,505
      - 57.2%
+   * - release-classes
+     - f205f00
+     - 3_place
+     - +67.1 / 0
+     - +149.4 / 0
+     - 257.6, 867.1
+     - +1,021.9
+     - 5.9
+     - not read
+     - not routed
+     - 17,772
+     - 57.8%
    * - layout-rules
      - c21a448
      - stopped in the ECO's route round 3

@@ -17,7 +17,7 @@ counted over 20,000 completions after 3,000, between two hclk edges with
 the same number of requests in flight, and printed floored to three
 decimals.
 
-The RTL of 477c82f and of this commit were run on it, on the twelve runs
+The RTL of 477c82f, a0ece64 and f205f00 were run on it, on the twelve runs
 of the bench, on probes with other counts of sources and core settings,
 and through placement with release 1.0's settings (``make place``, then
 ``make report REPORT_STAGE=3_place``).
@@ -79,7 +79,7 @@ lookups take them directly (R16).
      - 93.742% (requests in 94.140%)
      - 91.957% (requests in 93.686%)
      - 19.9%, 20.4%
-   * - this commit
+   * - a0ece64 and f205f00
      - 100.000%
      - 100.000%
      - 100.000%
@@ -87,8 +87,8 @@ lookups take them directly (R16).
      - 14.3%, 14.3%
 
 The figures are the same at NUM_SRC_SLOTS 96. All twelve runs of the bench
-pass on this commit. ``signoff run signoff/gim_proxy.toml --only
-lock,design,bench,mutants,coverage`` on it passed: bench 16 of 16, coverage
+pass on a0ece64 and on f205f00. ``signoff run signoff/gim_proxy.toml --only
+lock,design,bench,mutants,coverage`` on each passed: bench 16 of 16, coverage
 4 of 4, mutants 2 of 2 with two survivors, both in the write-line search of
 ``gim_rx`` (design review T7). The pick 1 age survivor of release-rules is
 gone with the age counter it named.
@@ -97,7 +97,8 @@ Wider runs
 ==========
 
 Workload seeds 0 to 199 (``python3 eco/seeds.py``) and reorder seeds 0 to
-59, one at a time, all give 100.000%, reorder seed 50 included.
+59, one at a time, all give 100.000% on a0ece64, reorder seed 50 included.
+They were not run again on f205f00.
 
 The classes workload with other counts of sources and core settings
 (``+classes_sources``, a probe of the bench that was not kept,
@@ -129,26 +130,33 @@ The classes workload with other counts of sources and core settings
    * - 20
      - 35
      - 10
-     - 99.990% (seed 19; the others 100.000%)
+     - 100.000% (99.990% at seed 19 with the queue of eight)
    * - 12
      - 60
      - 40
-     - 99.975% (seeds 17 and 19)
+     - 100.000% (99.975% at seeds 17 and 19 with the queue of eight)
 
 Probe counters in a copy of ``gim_ord`` over 10,000 hclk edges of the
 six-source and the wide-spread settings showed no edge stopped by the room
 flag with heads ready, 9 to 11 edges with one lane used and 3 with none,
 and about 1,700 edges that released two of one class, of which 300 to 400
-released two writes while reads were wanted and ready. The last losses come
-from those edges, where the walker or a pick walk releases a chain of the
-unwanted class before a trade takes effect. They were not removed.
+released two writes while reads were wanted and ready. With the completion
+queue of ``gim_tx`` at eight entries the last two settings lost up to
+0.025%. That queue holds each completion until its header is sent, and its
+planner and beat stages hold four to six of them, so a run of reads filled
+it and the release stopped behind it while the link padded. At 16 entries
+every setting gives 100.000% on seeds 15 to 20 (design review R32). A probe
+of the reorder workload with sources that send both classes, 4 and 31 of
+them, gives 100.000% on seeds 11 to 13 with either depth.
 
 Placement
 =========
 
-The RTL was taken through placement twice with release 1.0's settings
-(slow corner, placement parasitics, ideal clocks): once with the picks by
-class and the one-hot lookups alone, and once as committed. The hclk margin
+The RTL was taken through placement three times with release 1.0's
+settings (slow corner, placement parasitics, ideal clocks): with the picks
+by class and the one-hot lookups alone, with the ages and the pointer below
+the pick (a0ece64), and with the completion queue of 16 (f205f00, in the
+placement of the whole flow's run). The hclk margin
 moves by tens of picoseconds between netlists that differ only in the pick
 logic.
 
@@ -173,39 +181,45 @@ logic.
      - +32.3
      - 126,112
      - 57.0%
-   * - this commit
+   * - a0ece64
      - +114.7
      - ``u_cpl/cpl_tag1[2]`` to ``walk_next_low[14]``, 32 levels
      - +43.3
      - 127,528
      - 57.2%
+   * - f205f00
+     - +149.4
+     - ``follow_next_low[11]`` to ``follow_next_low[7]``, 30 levels
+     - +67.1
+     - 128,486
+     - 57.8%
 
 In the second version the lookup of ``follow_next`` took about 550 ps from
 its one-hot register, against about 1,000 ps from the tag on 477c82f,
 whose path spent 270 ps in the buffer trees of the index bits alone. The
 path that binds now runs from the compare of a completion tag with the
 walker's next tag through the ready flag, the walker's successor and the
-second lookup, which still starts from a decoder. Hold at placement is
-+5.9 ps on hclk and +9.8 ps on lclk, and shift's lclk margin +978.7 ps::
+second lookup, which still starts from a decoder. On f205f00 hold at
+placement is +5.9 ps on hclk and +9.9 ps on lclk, and shift's lclk margin
++1,021.9 ps::
 
    setup  clock        wns ps       tns ps  endpoints    failing
-          lclk           43.3          0.0      15171          0
-          hclk          114.7          0.0       7547          0
-          qclk          264.1          0.0        271          0
+          lclk           67.1          0.0      15442          0
+          hclk          149.4          0.0       7547          0
+          qclk          257.6          0.0        271          0
 
 The margin is back above the +101.1 ps of the follow slot change alone, and
-still under the plan's target of 200 ps (design review R16).
+still under the plan's target of 200 ps (design review R16). The
+floorplan check reads 57.9% utilization at the floorplan against 56%
+within 2 points, 0.1 point inside its bound.
 
 What this run does not show
 ===========================
 
-- Two settings of the classes workload stay below 100% (20 sources at
-  seed 19, and a spread of 60 with 40 held at seeds 17 and 19). The bench
-  runs the twelve-source setting only.
-- The egress completion queue of ``gim_tx`` holds eight entries until each
-  header is sent. It was not deepened, so a completion that is free to
-  leave can still wait on a full queue while the link pads, which costs a
-  little rate where sources send both classes and are many.
+- The bench runs the twelve-source setting of the classes workload only;
+  the other settings and the mixed-source reorder probes are not kept.
+- The whole flow on f205f00 was stopped after its placement and clock
+  tree, when this record was written; no routed figure of it stands here.
 - R26 and R27 are not exercised at the ports.
 - The ordering model takes the new rules, and ``make model`` passes with a
   known-bad trade that fails, but no size it checks reaches a trade, the
