@@ -98,7 +98,9 @@ Wider runs
 
 Workload seeds 0 to 199 (``python3 eco/seeds.py``) and reorder seeds 0 to
 59, one at a time, all give 100.000% on a0ece64, reorder seed 50 included.
-They were not run again on f205f00.
+On f205f00 the 200 workload seeds give 100.000%, and reorder seed 9 gives
+99.994% (one completion in its window) with the other 59 at 100.000%. That
+seed was not traced.
 
 The classes workload with other counts of sources and core settings
 (``+classes_sources``, a probe of the bench that was not kept,
@@ -216,6 +218,8 @@ within 2 points, 0.1 point inside its bound.
 What this run does not show
 ===========================
 
+- Reorder seed 9 gives 99.994% on f205f00 and was not traced; the bench's
+  reorder seeds 11 to 14 pass.
 - The bench runs the twelve-source setting of the classes workload only;
   the other settings and the mixed-source reorder probes are not kept.
 - The whole flow on f205f00 was stopped after its placement and clock
