@@ -276,6 +276,7 @@ module gim_ord (
   wire       next_cpl1 = cpl_valid[1] & (cpl_tag1 == walk_next);
   wire       walk_ready = walk_valid & walk_has_next & (bit_at(done, walk_next_high, walk_next_low) | next_cpl0 | next_cpl1);
   wire       class_yield = (walk_next[7] ^ want_write) & ~(pick0_tag[7] ^ want_write);
+  wire       pick0_due = pick0_age == 3'd7;
   wire       walk_yield = ((walk_run == 3'd7) | class_yield | pick0_due) & pick0_valid;
   wire       walked = walk_ready & ~walk_yield;
   wire       walk_step = go & walk_ready & walk_yield;
@@ -378,7 +379,6 @@ module gim_ord (
   // each leave one tag of their own chain at every edge. A due pick in slot 1,
   // or one of the wanted class beside a successor of the other, takes slot 0
   // instead.
-  wire       pick0_due = pick0_age == 3'd7;
   wire       pick1_due = pick1_age == 3'd7;
   wire       pick1_before_succ = pick1_valid & (pick0_succ[7] ^ want_write_next) & ~(pick1_tag[7] ^ want_write_next);
   wire       chain_ready = pick0_chain & ~(pick0_due & class_found[pick0_succ[7]]) & ~pick1_due & ~pick1_before_succ;
@@ -455,9 +455,9 @@ module gim_ord (
   wire       snoop1 = link1 & |(prev1_match & walk_new_pick);
   wire       keep_ahead_has = (walk_valid | swap) ? ahead_has : pick_walk_has;
   wire [7:0] keep_ahead_succ = (walk_valid | swap) ? ahead_succ : pick_walk_succ;
-  wire [7:0] walk_next_new = snoop0 ? pair_tag0 : (snoop1 ? pair_tag1 : walk_new_next);
-  wire       walk_new_has = walk_step ? walk_succ_has : (walk_load ? keep_ahead_has : walk_has_next);
   wire [7:0] walk_new_next = walk_step ? walk_succ : (walk_load ? keep_ahead_succ : walk_next);
+  wire       walk_new_has = walk_step ? walk_succ_has : (walk_load ? keep_ahead_has : walk_has_next);
+  wire [7:0] walk_next_new = snoop0 ? pair_tag0 : (snoop1 ? pair_tag1 : walk_new_next);
 
   // picks
   // Each class has a pointer of its own. The first pick of a class is its

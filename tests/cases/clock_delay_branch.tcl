@@ -1,7 +1,10 @@
 read_db $::env(GIM_CLOCK_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set stages 6
+
+# twelve stages take the register far past the skew limit at FF, wherever it
+# sits in the tree
+set stages 12
 
 # an hclk register, found by walking its clock back to the hclk root gate
 proc reaches_hclk {net} {
