@@ -16,7 +16,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seeds=34,16,38 +reorder_seeds=11,12,13,14 +classes_seeds=15,16",
+      "+test=workload +seeds=34,16,38 +reorder_seeds=11,12,13,14 +classes_seeds=15,16 +mix_seeds=17",
       "+test=latency",
       "+test=order +seed=1",
       "+test=violation +seed=2",

@@ -40,18 +40,20 @@ module gim_tx (
   assign rdb_rd_hold = stall;
 
   // completion queue, held until the header is sent
-  // Sixteen entries: the planner and the beat stages hold four to six
-  // completions whose headers are not yet sent, and with eight a run of
-  // reads filled the queue and stopped the release while the link padded.
-  reg [11:0] entry_otag [0:15];
-  reg [11:0] entry_src [0:15];
-  reg [6:0]  entry_line [0:15];
-  reg [15:0] entry_write;
-  reg [15:0] entry_error;
+  // Thirty-two entries. The planner and the beat stages hold four to six
+  // completions whose headers are not yet sent, and the rest hold what the
+  // release sends ahead of the link while a run of reads leaves at the
+  // link's rate for reads, so that the room flag does not stop the release
+  // where three completions in five are reads.
+  reg [11:0] entry_otag [0:31];
+  reg [11:0] entry_src [0:31];
+  reg [6:0]  entry_line [0:31];
+  reg [31:0] entry_write;
+  reg [31:0] entry_error;
 
-  reg [4:0] tail;
-  reg [4:0] plan_head;
-  reg [4:0] headed;
+  reg [5:0] tail;
+  reg [5:0] plan_head;
+  reg [5:0] headed;
   reg       room;
 
   assign rsp_ready = room & ~lrst;
@@ -60,27 +62,27 @@ module gim_tx (
 
   always @(posedge lclk) begin
     if (take) begin
-      entry_otag[tail[3:0]] <= rsp_otag;
-      entry_src[tail[3:0]] <= rsp_src;
-      entry_line[tail[3:0]] <= rsp_tag[6:0];
-      entry_write[tail[3:0]] <= rsp_write;
-      entry_error[tail[3:0]] <= rsp_error;
+      entry_otag[tail[4:0]] <= rsp_otag;
+      entry_src[tail[4:0]] <= rsp_src;
+      entry_line[tail[4:0]] <= rsp_tag[6:0];
+      entry_write[tail[4:0]] <= rsp_write;
+      entry_error[tail[4:0]] <= rsp_error;
     end
   end
 
-  wire [15:0] entry_has_line = ~entry_write & ~entry_error;
+  wire [31:0] entry_has_line = ~entry_write & ~entry_error;
 
   // plan window, the next four unplanned entries
-  wire [4:0] unplanned = tail - plan_head;
+  wire [5:0] unplanned = tail - plan_head;
   reg  [3:0] present;
   reg  [3:0] has_line;
   reg  [6:0] window_line [0:3];
 
   always @(*) begin
     for (j = 0; j < 4; j = j + 1) begin
-      present[j] = (unplanned > j[4:0]);
-      has_line[j] = entry_has_line[plan_head[3:0] + j[3:0]];
-      window_line[j] = entry_line[plan_head[3:0] + j[3:0]];
+      present[j] = (unplanned > j[5:0]);
+      has_line[j] = entry_has_line[plan_head[4:0] + j[4:0]];
+      window_line[j] = entry_line[plan_head[4:0] + j[4:0]];
     end
   end
 
@@ -123,7 +125,7 @@ module gim_tx (
   wire line_start = |line_first;
   wire [2:0] line_header = cont_slots + {1'b0, line_item};
   wire [2:0] line_quarters = payload - 3'd1 - line_header;
-  wire [3:0] header_base = plan_head[3:0] - {1'b0, first_slot} - {1'b0, cont_slots};
+  wire [4:0] header_base = plan_head[4:0] - {2'b0, first_slot} - {2'b0, cont_slots};
 
   // slot kinds and quarters
   reg [3:0] fill_header;
@@ -181,7 +183,7 @@ module gim_tx (
     if (lrst) begin
       beat <= 2'd0;
       cont <= 1'b0;
-      plan_head <= 5'd0;
+      plan_head <= 6'd0;
       credits <= 8'd0;
       credit_back <= 1'b0;
       credit_used <= 1'b0;
@@ -191,7 +193,7 @@ module gim_tx (
       credit_used <= advance && beat == 2'd0;
       if (advance) begin
         beat <= beat + 2'd1;
-        plan_head <= plan_head + {2'b0, started};
+        plan_head <= plan_head + {3'b0, started};
         if (line_start) begin
           cont <= 1'b1;
         end else if (cont_done) begin
@@ -212,7 +214,7 @@ module gim_tx (
   // beat stages
   // Stage 1 is at the macro inputs, stage 2 at the macro outputs, stage 3
   // in the buffer's output register. The skid mirrors the buffer's skid.
-  localparam PLAN = 29;
+  localparam PLAN = 30;
 
   wire [PLAN-1:0] plan = {beat == 2'd3, cont_done, cont_line, header_base, fill_quarter, fill_data, fill_header};
 
@@ -254,10 +256,10 @@ module gim_tx (
     end
   end
 
-  wire       send_last = stage3[28];
-  wire       send_free = stage3[27];
-  wire [6:0] send_line = stage3[26:20];
-  wire [3:0] send_base = stage3[19:16];
+  wire       send_last = stage3[29];
+  wire       send_free = stage3[28];
+  wire [6:0] send_line = stage3[27:21];
+  wire [4:0] send_base = stage3[20:16];
   wire [7:0] send_quarter = stage3[15:8];
   wire [3:0] send_data = stage3[7:4];
   wire [3:0] send_header = stage3[3:0];
@@ -268,7 +270,7 @@ module gim_tx (
   wire sent = stage3_valid & ~stall;
 
   reg [15:0] quarter_select;
-  reg [63:0] entry_select;
+  reg [127:0] entry_select;
   reg [2:0]  headers;
 
   always @(*) begin
@@ -278,8 +280,8 @@ module gim_tx (
       for (j = 0; j < 4; j = j + 1) begin
         quarter_select[4*s + j] = send_data[s] & (send_quarter[2*s +: 2] == j[1:0]);
       end
-      for (j = 0; j < 16; j = j + 1) begin
-        entry_select[16*s + j] = send_header[s] & (send_base + s[3:0] == j[3:0]);
+      for (j = 0; j < 32; j = j + 1) begin
+        entry_select[32*s + j] = send_header[s] & (send_base + s[4:0] == j[4:0]);
       end
     end
   end
@@ -294,11 +296,11 @@ module gim_tx (
         beat_next[128*s +: 128] = beat_next[128*s +: 128] | (rdb_rd_data[128*j +: 128] & {128{quarter_select[4*s + j]}});
       end
       header_fields = 27'd0;
-      for (j = 0; j < 16; j = j + 1) begin
+      for (j = 0; j < 32; j = j + 1) begin
         header_fields = header_fields | ({entry_otag[j], entry_src[j], entry_has_line[j], entry_error[j], entry_write[j]}
-                                         & {27{entry_select[16*s + j]}});
+                                         & {27{entry_select[32*s + j]}});
       end
-      beat_next[128*s +: 28] = beat_next[128*s +: 28] | {header_fields, |entry_select[16*s +: 16]};
+      beat_next[128*s +: 28] = beat_next[128*s +: 28] | {header_fields, |entry_select[32*s +: 32]};
     end
   end
 
@@ -324,13 +326,13 @@ module gim_tx (
       write_entry <= 1'b0;
       read_first <= 8'hff;
       read_second <= 8'h00;
-      headed <= 4'd0;
+      headed <= 6'd0;
     end else begin
       queue_full <= (queue_full & ~({1'b0, taken} << read_second[0])) | ({1'b0, sent} << write_entry);
       if (sent) begin
         queue_last[write_entry] <= send_last;
         write_entry <= ~write_entry;
-        headed <= headed + {1'b0, headers};
+        headed <= headed + {3'b0, headers};
       end
       if (taken) begin
         read_first <= ~read_first;
@@ -357,37 +359,37 @@ module gim_tx (
   // that yields to the reads.
   reg       read_free;
   reg [6:0] free_line;
-  reg [7:0] bare_tag [0:15];
-  reg [4:0] bare_tail;
-  reg [4:0] bare_head;
+  reg [7:0] bare_tag [0:31];
+  reg [5:0] bare_tail;
+  reg [5:0] bare_head;
 
   wire       bare_take = take & (rsp_write | rsp_error);
   wire       bare_free = (bare_tail != bare_head) & ~read_free;
-  wire [4:0] bare_tail_next = bare_tail + {4'd0, bare_take};
-  wire [4:0] tail_next = tail + {4'd0, take};
-  wire [4:0] bare_held = bare_tail_next - bare_head - {4'd0, bare_free};
+  wire [5:0] bare_tail_next = bare_tail + {5'd0, bare_take};
+  wire [5:0] tail_next = tail + {5'd0, take};
+  wire [5:0] bare_held = bare_tail_next - bare_head - {5'd0, bare_free};
 
-  wire [4:0] headed_next = headed + (sent ? {2'b0, headers} : 5'd0);
-  wire       room_next = (tail_next - headed_next != 5'd16) && (bare_held != 5'd16);
+  wire [5:0] headed_next = headed + (sent ? {3'b0, headers} : 6'd0);
+  wire       room_next = (tail_next - headed_next != 6'd32) && (bare_held != 6'd32);
 
   always @(posedge lclk) begin
     if (bare_take) begin
-      bare_tag[bare_tail[3:0]] <= rsp_tag;
+      bare_tag[bare_tail[4:0]] <= rsp_tag;
     end
     free_line <= send_line;
-    free_tag <= read_free ? {1'b0, free_line} : bare_tag[bare_head[3:0]];
+    free_tag <= read_free ? {1'b0, free_line} : bare_tag[bare_head[4:0]];
     if (lrst) begin
       read_free <= 1'b0;
-      tail <= 4'd0;
-      bare_tail <= 5'd0;
-      bare_head <= 5'd0;
+      tail <= 6'd0;
+      bare_tail <= 6'd0;
+      bare_head <= 6'd0;
       free_valid <= 1'b0;
       room <= 1'b0;
     end else begin
       read_free <= sent & send_free;
       tail <= tail_next;
       bare_tail <= bare_tail_next;
-      bare_head <= bare_head + {4'd0, bare_free};
+      bare_head <= bare_head + {5'd0, bare_free};
       free_valid <= read_free | bare_free;
       room <= room_next;
     end

@@ -106,8 +106,10 @@ module gim_proxy_tb;
   int        seeds [$];
   int        reorder_seeds [$];
   int        classes_seeds [$];
+  int        mix_seeds [$];
   int        classes_spread = 23;
   int        classes_held = 20;
+  int        mix_period = 5;
   string     seed_name;
   int        pclk_generation = 0;
   real       period_ns = 1.0;
@@ -172,6 +174,8 @@ module gim_proxy_tb;
   int          gen_source_count = 16;
   bit          gen_class_sources = 0;
   int          gen_source_cycle = 0;
+  int          gen_write_period = 0;
+  bit          gen_index_in_turn = 0;
   longint      gen_count = 0;
   int          gen_index [$];
   int          gen_bad_source_pct = 0;
@@ -232,6 +236,7 @@ module gim_proxy_tb;
   int         core_rt_min = 2;
   int         core_rt_max = 2;
   bit         core_random_order = 0;
+  bit         core_random_pick = 0;
   bit         core_hold_all = 0;
   int         core_key_spread = -1;
   int         core_key_held = 0;
@@ -297,6 +302,29 @@ module gim_proxy_tb;
   bit          presetn_busy = 0;
   bit          pclk_stopped = 0;
 
+  // reference egress
+  class model_entry;
+    logic [11:0] source;
+    int          order;
+    int          slots;
+  endclass
+
+  localparam int MODEL_SLOTS = 19;
+  localparam int MIX_WARM_UP = 3000;
+  localparam int MIX_WINDOW = 100000;
+  localparam real MIX_TOLERANCE = 0.0001;
+  bit          model_on = 0;
+  int          model_order [int];
+  int          model_order_next [4096];
+  int          model_take_next [4096];
+  model_entry  model_incoming [$];
+  model_entry  model_pool [$];
+  bit          model_slot_header [$];
+  int          model_beat = 0;
+  bit          model_flit_open = 0;
+  longint      model_fed = 0;
+  longint      model_sent = 0;
+
   // per-edge record for the rate windows
   int  rec_headers [$];
   int  rec_wslots [$];
@@ -310,6 +338,7 @@ module gim_proxy_tb;
   int  rec_issued [$];
   int  rec_returned [$];
   bit  rec_hclk [$];
+  int  rec_model [$];
   int  taken_now = 0;
   int  issued_now = 0;
 
@@ -380,6 +409,8 @@ module gim_proxy_tb;
       // alternating classes keep the offered rate above one request per cycle in every window
       if (gen_source_cycle > 0)
         write = gen_count[0];
+      else if (gen_write_period > 0)
+        write = (gen_count % gen_write_period) % 2;
       else
         write = gen_alternate ? !gen_last_write : !rng.chance(gen_read_pct);
       if (gen_bad_index.size() > 0 && gen_bad_source_pct > 0 && rng.chance(gen_bad_source_pct)) begin
@@ -399,7 +430,10 @@ module gim_proxy_tb;
           index = line[41:34];
           offset = line[33:0];
         end else begin
-          index = gen_index[rng.range(0, gen_index.size() - 1)];
+          if (gen_index_in_turn)
+            index = gen_index[gen_count % gen_index.size()];
+          else
+            index = gen_index[rng.range(0, gen_index.size() - 1)];
           offset = pick_offset(index, rng.chance(gen_range_fail_pct));
         end
       end
@@ -481,6 +515,8 @@ module gim_proxy_tb;
         if (beat_header[s]) begin
           ref_model.accept(beat_req[s], cycle);
           mark_free(beat_req[s]);
+          if (model_on && beat_req[s].pass)
+            model_order[beat_req[s].id] = model_order_next[beat_req[s].source]++;
           if (beat_req[s].write && beat_req[s].pass) begin
             writes_held++;
             if (writes_held > writes_held_max)
@@ -792,6 +828,8 @@ module gim_proxy_tb;
       in_use[tag >= 128]--;
       bank_use[tag >= 128][tag & 3]--;
       taken_now++;
+      if (r != null && model_on)
+        model_feed(r, data_flag && !error);
       if (r != null) begin
         ref_model.core_completion(r, error);
         mark_free(r);
@@ -821,6 +859,17 @@ module gim_proxy_tb;
         pick = i;
     end
     return ready_count > core_key_held ? pick : -1;
+  endfunction
+
+  // any ready completion with a credit of its class, each as likely as the others
+  function automatic int core_any_pick(int credits [2]);
+    int ready [$];
+    foreach (core_pending[i])
+      if (core_ready(core_pending[i]) && credits[core_pending[i].write] > 0)
+        ready.push_back(i);
+    if (ready.size() == 0)
+      return -1;
+    return ready[rng.range(0, ready.size() - 1)];
   endfunction
 
   function automatic void core_decide();
@@ -869,6 +918,8 @@ module gim_proxy_tb;
       core_entry e;
       if (core_key_spread >= 0)
         pick = core_keyed_pick(credits);
+      else if (core_random_pick)
+        pick = core_any_pick(credits);
       else
         for (int i = 0; i < core_pending.size(); i++) begin
           if (!core_ready(core_pending[i]) || credits[core_pending[i].write] == 0)
@@ -962,6 +1013,86 @@ module gim_proxy_tb;
     core_take_credits();
     core_decide();
     core_credits();
+  endfunction
+
+  // reference egress
+
+  // a completion decided here reaches the model at the next hclk edge, with the proxy
+  function automatic void model_feed(gim_request r, bit read_data);
+    model_entry e = new();
+    if (!model_order.exists(r.id)) begin
+      fail($sformatf("reference egress: %s has no place in the order of its source", r.describe()));
+      return;
+    end
+    e.source = r.source;
+    e.order = model_order[r.id];
+    e.slots = read_data ? 5 : 1;
+    model_order.delete(r.id);
+    model_incoming.push_back(e);
+    model_fed++;
+  endfunction
+
+  // Reads go first, so that writes are left for the edges at which a read no longer fits. An egress that pairs a
+  // read with a write at every edge fills its 19 slots on this feed and falls 2.5% behind.
+  function automatic void model_take();
+    repeat (2) begin
+      int pick;
+      model_entry e;
+      pick = -1;
+      foreach (model_pool[i]) begin
+        e = model_pool[i];
+        if (e.order != model_take_next[e.source] || model_slot_header.size() + e.slots > MODEL_SLOTS)
+          continue;
+        if (pick < 0 || e.slots > model_pool[pick].slots)
+          pick = i;
+        if (e.slots == 5)
+          break;
+      end
+      if (pick < 0)
+        return;
+      e = model_pool[pick];
+      model_pool.delete(pick);
+      model_take_next[e.source]++;
+      for (int k = 0; k < e.slots; k++)
+        model_slot_header.push_back(k == 0);
+    end
+  endfunction
+
+  // A flit starts when a slot is held, and its four beats carry 3, 4, 4 and 3 payload slots. The link never
+  // stops a flit, since the run returns every flit credit within 2 lclk and keeps ltx_ready high.
+  function automatic void model_edge();
+    int sent = 0;
+    if (rst_n && hclk_rise) begin
+      while (model_incoming.size() > 0)
+        model_pool.push_back(model_incoming.pop_front());
+      model_take();
+    end
+    if (!model_flit_open && model_beat == 0 && model_slot_header.size() > 0)
+      model_flit_open = 1;
+    if (model_flit_open) begin
+      repeat (model_beat == 0 || model_beat == 3 ? 3 : 4)
+        if (model_slot_header.size() > 0 && model_slot_header.pop_front())
+          sent++;
+      model_beat = (model_beat + 1) % 4;
+      model_flit_open = model_beat != 0;
+    end
+    model_sent += sent;
+    rec_model.push_back(sent);
+  endfunction
+
+  function automatic void model_clear();
+    model_order.delete();
+    for (int s = 0; s < 4096; s++) begin
+      model_order_next[s] = 0;
+      model_take_next[s] = 0;
+    end
+    model_incoming.delete();
+    model_pool.delete();
+    model_slot_header.delete();
+    model_beat = 0;
+    model_flit_open = 0;
+    model_fed = 0;
+    model_sent = 0;
   endfunction
 
   // management fabric
@@ -1073,6 +1204,7 @@ module gim_proxy_tb;
     inject_same_cycle = 0;
     mgt_prev_valid = 0;
     recent_line.delete();
+    model_clear();
     ref_model.clear();
   endfunction
 
@@ -1119,6 +1251,7 @@ module gim_proxy_tb;
 
     ingress_edge();
     egress_edge();
+    model_edge();
     taken_now = 0;
     issued_now = 0;
     if (hclk_rise)
@@ -1464,6 +1597,8 @@ module gim_proxy_tb;
     gen_source_count = 16;
     gen_class_sources = 0;
     gen_source_cycle = 0;
+    gen_write_period = 0;
+    gen_index_in_turn = 0;
     gen_count = 0;
     gen_index.delete();
     gen_bad_source_pct = 0;
@@ -1497,6 +1632,7 @@ module gim_proxy_tb;
     core_rt_min = 2;
     core_rt_max = 2;
     core_random_order = 0;
+    core_random_pick = 0;
     core_hold_all = 0;
     core_key_spread = -1;
     core_key_held = 0;
@@ -1521,6 +1657,7 @@ module gim_proxy_tb;
     padded_slots_max = 0;
     taken_now = 0;
     issued_now = 0;
+    model_on = 0;
 
     // management fabric
     mgt_queue.delete();
@@ -1849,6 +1986,7 @@ module gim_proxy_tb;
     end
     if (reorder_seeds.size() == 0 && classes_seeds.size() == 0) begin
       print_lowest("workload", seed_lowest);
+      mix_part();
       return;
     end
 
@@ -1883,6 +2021,7 @@ module gim_proxy_tb;
     $display("workload: lowest rate %s%% over %0d workload, %0d reorder and %0d classes seeds, at %s", percent(lowest),
              seeds.size(), reorder_seeds.size(), classes_seeds.size(), worst);
     $display("FIGURE throughput_pct %s", percent(lowest));
+    mix_part();
   endtask
 
   // link and core allotments of the reorder and classes parts
@@ -1998,6 +2137,74 @@ module gim_proxy_tb;
       seed_lowest.push_back(lowest);
     end
     print_lowest(part, seed_lowest);
+  endtask
+
+  // Request n is a write when n mod mix_period is odd, so three in five are reads at the period of 5. The proxy's
+  // completion rate is held to that of the reference egress, which is fed the completions at the edges at which
+  // the proxy takes them.
+  task automatic mix_seed(int value);
+    int     first;
+    int     last;
+    longint proxy_count = 0;
+    longint model_count = 0;
+    real    proxy_rate;
+    real    model_rate;
+    steady_partners();
+    core_rt_min = 3;
+    core_rt_max = 23;
+    core_random_pick = 1;
+    power_up();
+    standard_segments(32);
+    gen_source_base = 12'h100;
+    gen_source_count = 4;
+    gen_class_sources = 1;
+    gen_write_period = mix_period;
+    gen_index_in_turn = 1;
+    gen_reuse_pct = 0;
+    model_on = 1;
+    gen_auto = 1;
+    while (cpl_seen < MIX_WARM_UP + MIX_WINDOW)
+      tick();
+    wait_idle();
+    check_counters();
+    if (model_fed != cpl_seen || model_sent != cpl_seen || model_pool.size() != 0)
+      fail($sformatf("mix seed %0d: the reference egress took %0d and sent %0d completions, the proxy sent %0d",
+                     value, model_fed, model_sent, cpl_seen));
+
+    first = edge_of_completion(MIX_WARM_UP);
+    last = edge_of_completion(MIX_WARM_UP + MIX_WINDOW);
+    for (int e = first; e < last; e++) begin
+      proxy_count += rec_cpl[e];
+      model_count += rec_model[e];
+    end
+    proxy_rate = real'(proxy_count) / real'(last - first);
+    model_rate = real'(model_count) / real'(last - first);
+    $display("mix seed %0d: completions out %0.5f per lclk cycle, reference egress %0.5f, reference less proxy %0.5f, over %0d lclk cycles",
+             value, proxy_rate, model_rate, model_rate - proxy_rate, last - first);
+    if (model_rate - proxy_rate > MIX_TOLERANCE)
+      fail($sformatf("mix seed %0d: completions out %0.5f per lclk cycle, %0.5f below the reference egress, more than %0.5f",
+                     value, proxy_rate, model_rate - proxy_rate, MIX_TOLERANCE));
+  endtask
+
+  // the mix part of the workload run is judged against the reference egress alone, not in the throughput figure
+  task automatic mix_part();
+    cycle_limit = 140000;
+    seed_name = "mix";
+    foreach (mix_seeds[i]) begin
+      report_run();
+      fresh_start(mix_seeds[i]);
+      mix_seed(mix_seeds[i]);
+    end
+  endtask
+
+  task automatic test_mix();
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        report_run();
+        fresh_start(seeds[i]);
+      end
+      mix_seed(seeds[i]);
+    end
   endtask
 
   task automatic test_latency();
@@ -3072,6 +3279,7 @@ module gim_proxy_tb;
     rec_issued = {0};
     rec_returned = {0};
     rec_hclk = {0};
+    rec_model = {0};
     pclk_period_ns = 10.0 + 0.013 * real'(rng.range(0, 7));
     return 0.1 + 0.37 * real'(rng.range(0, 20));
   endfunction
@@ -3099,6 +3307,8 @@ module gim_proxy_tb;
       split_seeds("reorder_seeds", list, reorder_seeds);
     if ($value$plusargs("classes_seeds=%s", list))
       split_seeds("classes_seeds", list, classes_seeds);
+    if ($value$plusargs("mix_seeds=%s", list))
+      split_seeds("mix_seeds", list, mix_seeds);
     if (!$value$plusargs("seeds=%s", list)) begin
       seeds.push_back(seed);
       return;
@@ -3114,6 +3324,7 @@ module gim_proxy_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("classes_spread=%d", classes_spread));
     void'($value$plusargs("classes_held=%d", classes_held));
+    void'($value$plusargs("mix_period=%d", mix_period));
     read_seeds();
     pclk_phase = seed_start(seed);
     fork
@@ -3125,6 +3336,7 @@ module gim_proxy_tb;
       "workload":   begin cycle_limit = 20000; test_workload();        end
       "reorder":    begin cycle_limit = 60000; test_steady("reorder"); end
       "classes":    begin cycle_limit = 60000; test_steady("classes"); end
+      "mix":        begin cycle_limit = 140000; test_mix();            end
       "latency":    begin cycle_limit = 12000; test_latency();         end
       "order":      begin cycle_limit = 80000; test_order();           end
       "violation":  begin cycle_limit = 30000; test_violation();       end
