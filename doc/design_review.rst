@@ -840,11 +840,16 @@ source, reset and the room flag were found sound.
      - With the wanted class switching at an estimate of zero, a walker on
        a write chain can release two writes while a read waits, so the
        egress pads two slots for an edge. At 50% reads no rate is lost.
-       Mixes between 55% and 62.5% reads leave the link 1% to 3% of margin,
-       and their rate was not worked out.
+       Mixes between 55% and 62.5% reads leave the link 1% to 3% of margin.
+       At three reads in five the completion queue of 16 then stopped the
+       release (R33).
      - lesser
-     - None. The rate of those mixes is not measured.
-     - not covered
+     - None for the class switch. With the completion queue of 32 (R33)
+       the proxy's rate at 55.6%, 57.1% and 60% reads comes within 0.0001
+       of the bench's reference egress.
+     - the mix run at ``+mix_period`` 9, 7 and 5, seeds 17 to 28 or 36
+       (runs/release-mix); 62.5% is not run, since the period gives only
+       shares of the form (P+1)/2P
 
 
 Release picks by class
@@ -963,6 +968,34 @@ sound. R24 and R25 come from the bench.
        release queue's read waited and the room flag stopped the release
        with heads ready while the link padded.
      - moderate
-     - The queue holds 16 completions.
+     - The queue held 16 completions; it now holds 32 (R33).
      - the classes workload at six settings, seeds 15 to 20, all at
        100.000% (runs/release-classes)
+   * - R33
+     - Three requests in five are reads, readers on sources 0x100 and 0x102
+       and writers on 0x101 and 0x103, at the link's rate, and the core
+       sends two ready completions at each hclk edge, drawn at random, 4 to
+       24 hclk cycles after their requests. The link needs 3.4 of its 3.5
+       slots per lclk cycle and the release both lanes at every edge. A due
+       read in pick 0 takes lane 1 whatever the wanted class, and a fresh
+       write in pick 1 is ordered against a kept read in pick 0 only at
+       the next edge, so two reads leave at some edges while a write waits.
+       The writes released after them waited in the completion queue of 16
+       behind the reads, the queue filled by count, and the room flag
+       stopped the release at 24 to 40 of 47,000 edges. Completions left at
+       0.99902 to 0.99955 per lclk cycle, 0.00022 to 0.00056 below the
+       reference egress.
+     - serious
+     - The completion queue of ``gim_tx`` holds 32 completions, and the
+       stops fall to 0 to 2 edges. The release rules are unchanged: a due
+       read still takes lane 1 while a write waits, and a fresh write pick
+       still waits an edge beside a kept read, at up to 8,700 edges of
+       47,000 that release two reads while writes are wanted. Giving lane 1
+       to a write in pick 1, and a threshold on the estimate, were built
+       and measured and did not bring the rate to the reference on the
+       queue of 16 (runs/release-mix).
+     - the workload run's mix part, seed 17 (``+mix_seeds``), which fails on
+       ac7865c (0.00050 below the reference) and passes after the change
+       (0.00005); the mix run at seeds 17 to 36 at NUM_SRC_SLOTS 32 and 96
+       and at half reads (runs/release-mix). The run's spread between
+       seeds is about as large as its tolerance of 0.0001

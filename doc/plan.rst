@@ -191,7 +191,9 @@ one, and the egress sends seven per hclk cycle, so two reads at every edge
 overrun the link and two writes leave it mostly padded. The egress is fed
 one completion per lclk cycle, exactly the full rate, so a feed that stops
 on a full egress loses those cycles for good. The release therefore mixes
-the classes whenever both wait. The class of a tag is tag[7].
+the classes when both wait, except at the edges of design review R33,
+where a due read pick or a kept read beside a fresh write pick leaves two
+reads while a write waits. The class of a tag is tag[7].
 
 ``gim_ord`` keeps a 5-bit estimate of the slots released beyond seven per
 edge. At each edge it adds the cost of the two release registers (five for a
@@ -254,10 +256,11 @@ full. The estimate is open loop and counts slots, not beats, so it does not
 see the flit headers or a link that takes less than seven slots per hclk
 cycle. It only orders the lanes. The release room flag from ``gim_trk``
 still stops both lanes when the release queue cannot take two more pairs.
-``gim_tx`` holds 16 completions until their headers are sent. Its planner
-and beat stages hold four to six of them at a time, and with eight entries
-a run of reads filled the queue, so the tracker's read of the release
-queue waited and the room flag stopped the release while the link padded.
+``gim_tx`` holds 32 completions until their headers are sent. Its planner
+and beat stages hold four to six of them at a time, and the rest hold the
+completions released ahead of the link, writes queued behind reads among
+them, so that at three reads in five the queue does not fill by count and
+stop the release (design review R32, R33).
 On the placement estimate the hclk path with the least margin runs from
 the one-hot code of ``follow_next`` through two successor lookups back to
 that code, at +149.4 ps (runs/release-classes, design review R16).
@@ -822,6 +825,10 @@ therefore the lower of one access per lclk cycle and the link's slot rate.
      - 3 each way
      - 1.17 each way
      - 1.0, the proxy
+   * - 60% reads
+     - 2.6 in, 3.4 out
+     - 1.35 in, 1.03 out
+     - 1.0, the proxy
    * - writes only
      - 5 in, 1 out
      - 0.7 in
@@ -841,7 +848,10 @@ write. Where each source sends one class, the chains of the sources are
 runs of one class, and a walk of two reads per edge would fill the release
 queue and the egress with reads while the writes wait and then leave the
 egress padded behind them. The release rules by class (section Tracker and
-ordering table) keep the two classes mixed.
+ordering table) keep the two classes mixed. At three reads in five the
+egress has 3% of margin and the release none, so an edge that the room flag
+stops is lost for good; the completion queue of 32 in ``gim_tx`` keeps the
+flag up there (design review R33).
 
 Tags and credits hold these rates. At one access per lclk cycle with half of
 them reads, 128 read tags cover a round trip of 256 lclk cycles, and the bank
@@ -877,7 +887,10 @@ runs.
        writers on separate sources, completions out of order) and the
        classes workload (twelve sources in turn, six that only read and six
        that only write, a core that reorders within a spread of 23 and holds
-       20 completions), ``FIGURE throughput_pct`` as the lowest measured
+       20 completions), then the mix workload (three reads in five, readers
+       and writers on separate sources, the completion rate held within
+       0.0001 of a reference egress in the bench, outside the figure),
+       ``FIGURE throughput_pct`` as the lowest measured
        rate against the binding rate, floored to three decimals, activity
        for power
    * - ``+test=latency``
@@ -917,7 +930,8 @@ runs.
    * - ``+test=roundtrip``
      - a 200-cycle core round trip, bank balance, rate held
 
-The workload run takes seeds 34, 16 and 38 and reorder seeds 11 to 14, and
+The workload run takes seeds 34, 16 and 38, reorder seeds 11 to 14, classes
+seeds 15 and 16 and mix seed 17, and
 the runs other than the first two take seeds 1 to 10 in table order.
 
 Outside the testbench, ``make model`` runs the two Murphi models, and the
