@@ -993,7 +993,12 @@ sound. R24 and R25 come from the bench.
        47,000 that release two reads while writes are wanted. Giving lane 1
        to a write in pick 1, and a threshold on the estimate, were built
        and measured and did not bring the rate to the reference on the
-       queue of 16 (runs/release-mix).
+       queue of 16, nor did 24 release queue entries in ``gim_trk``, which
+       lie before the feed of one completion per lclk cycle
+       (runs/release-mix). Open: the queue adds about 4,800 cells, and the
+       floorplan reads 59.4% against the floorplan check's 56% within two
+       points on the die that the outline goal fixes, with hclk at +125.6
+       ps at placement against +149.4 (runs/layout-queue32).
      - the workload run's mix part, seed 17 (``+mix_seeds``), which fails on
        ac7865c (0.00050 below the reference) and passes after the change
        (0.00005); the mix run at seeds 17 to 36 at NUM_SRC_SLOTS 32 and 96

@@ -457,6 +457,11 @@ um2 of cells in the flow's synthesis, and the floorplan reads 57.3%. The die
 stays at the outline goal, so the floorplan check's target is 56%, with the
 same two points.
 
+Release 1.1 reads 57.9% with the completion queue of 16 and 59.4% with the
+queue of 32 that the rate at three reads in five needs (runs
+layout-queue32, design review R33), outside the check's two points. The
+die and the target are left as they are, and the miss is open.
+
 
 Bands
 -----

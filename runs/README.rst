@@ -307,6 +307,30 @@ cells, taps and macros over the core.
      - 1 after the route
      - not read
      - not read
+   * - layout-classes
+     - f205f00
+     - 6_final, sign-off (extracted)
+     - met at SS
+     - +12.971 (worst of every mode and corner) / 0
+     - met, met
+     - met
+     - +1.981 (sign-off's, worst corner)
+     - none at global route
+     - none: LVS clean, no DRC or routing marker
+     - 19,252.5
+     - not read
+   * - layout-queue32
+     - 671de4d
+     - 3_place
+     - +99.6 / 0
+     - +125.6 / 0
+     - 276.3, 864.9
+     - +1,074.0
+     - 9.9
+     - not read
+     - not routed
+     - 18,425
+     - 59.4%
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -422,7 +446,11 @@ one-hot placement, with the clock group held firm through the tree build
 and the late branches trimmed; its ECO route rounds did not converge, and
 the make stopped after the last allowed round. release-classes records the
 picks by class and the one-hot lookups, judged on the bench's classes
-workload, and takes their RTL through placement. The RTL of a482288 was synthesized with
+workload, and takes their RTL through placement. layout-classes takes
+the RTL of f205f00 through the whole flow to SIGNOFF PASS in a working
+build, part of its ECO resumed by hand. release-mix judges the completion
+queue of 32 on the bench's mix workload, and layout-queue32 takes it
+through placement, where the floorplan check fails. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292

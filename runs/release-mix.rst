@@ -125,6 +125,13 @@ On the queue of 16, with the same bench:
   writes were wanted fell from 3,273 to 928 edges on seed 21, but the
   stops (32 to 34) and the rate (0.99910 to 0.99925) stayed. Those runs'
   logs were not kept.
+- With the completion queue at 16, a release queue of 24 entries in
+  ``gim_trk`` (room at 20): seeds 17 to 36 gave +0.00027 to +0.00060,
+  and seeds 17, 21 and 29 stopped at 36, 22 and 26 edges; and a queue of
+  32 write tags to free in
+  ``gim_tx``: the same lines as ac7865c. The completion queue is fed one
+  completion per lclk cycle and the link takes up to 3.5 write completions
+  per cycle, so only entries after the feed cover a run of writes.
 - With the queue of 32, the thresholds above moved the differences by
   less than the run's own spread (T = 28: -0.00015 to +0.00008 over 24
   seeds, against -0.00013 to +0.00010 without a threshold), so the
@@ -142,5 +149,6 @@ What this run does not show
 - The release rules are unchanged, so a due read in pick 0 still takes
   lane 1 while a write waits, and a fresh write in pick 1 still waits an
   edge beside a kept read (design review R33).
-- The hclk and lclk margins of 671de4d at placement are in run
-  layout-mix, not here.
+- The cost of the queue of 32 at placement is in run layout-queue32: the
+  floorplan reads 59.4% against the floorplan check's 56% within two
+  points, and hclk +125.6 ps against +149.4.
