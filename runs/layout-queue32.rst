@@ -80,7 +80,9 @@ at 32, and the floorplan check's miss is listed in the README and the
 design review (R33); its target is not changed.
 
 The make was then started again at 19:10 from an empty build folder on
-the same files.
+the same files. Its placement gave the same report to the printed digit
+(global placement 56.4 minutes), and it was building the clock tree at
+20:45, when this record was written.
 
 What this run does not show
 ===========================
