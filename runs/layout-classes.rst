@@ -9,8 +9,8 @@ What was run
 commit f205f00, started at 04:15 UTC on 2026-12-30 with an empty build
 folder for the base variant. It ran synthesis, floorplan, placement, the
 clock tree, the hold sessions, the route (ROUTE_CORES 14) and the ECO's
-seven sessions, and was in the ECO's second route round when the machine's
-session ended at 08:54. The rounds are one process each and start from
+seven sessions, and was in the ECO's second route round when the machine
+stopped at 08:54. The rounds are one process each and start from
 the database of the round before, so the rest of the recipe of
 ``5_3_eco.odb`` was run by hand at 20:31, unchanged but for its first round
 (2, with round 1's database and its list of nets), and then

@@ -120,7 +120,7 @@ On the queue of 16, with the same bench:
   several seeds above the tolerance at every T; at T = 28 on the 5-bit estimate
   the rate fell to 0.992, and at 32 on the 7-bit one to 0.999, as the
   queue then filled with writes.
-- In an earlier session, lane 1 given to a write in pick 1 beside the
+- On 2026-12-30, lane 1 given to a write in pick 1 beside the
   walker with pick 1's done successor kept in slot 1: two reads while
   writes were wanted fell from 3,273 to 928 edges on seed 21, but the
   stops (32 to 34) and the rate (0.99910 to 0.99925) stayed. Those runs'
