@@ -53,6 +53,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export DIE_AREA          = 0 0 147 294
 export CORE_AREA         = 1.08 1.08 145.92 292.92
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/unbuffer.tcl
 # The reset synchronizers keep their asynchronous flops, which have no scan
 # twin in the kit, and test mode bypasses them.
 export GIM_UNSCANNED_FLOPS = *_sync[./]u_stage1 *_sync[./]u_stage2
