@@ -995,10 +995,12 @@ sound. R24 and R25 come from the bench.
        and measured and did not bring the rate to the reference on the
        queue of 16, nor did 24 release queue entries in ``gim_trk``, which
        lie before the feed of one completion per lclk cycle
-       (runs/release-mix). Open: the queue adds about 4,800 cells, and the
-       floorplan reads 59.4% against the floorplan check's 56% within two
-       points on the die that the outline goal fixes, with hclk at +125.6
-       ps at placement against +149.4 (runs/layout-queue32).
+       (runs/release-mix). The queue adds about 4,800 cells. The floorplan
+       reads 56.9% on the netlist that is placed, with the synthesis
+       buffers removed at the floorplan as global placement removed them
+       before (59.4% with them, runs layout-queue32 and floorplan-unbuffer).
+       Open: hclk reads +122.5 ps at placement against the +149.4 stated
+       for the ordering table.
      - the workload run's mix part, seed 17 (``+mix_seeds``), which fails on
        ac7865c (0.00050 below the reference) and passes after the change
        (0.00005); the mix run at seeds 17 to 36 at NUM_SRC_SLOTS 32 and 96

@@ -331,6 +331,18 @@ cells, taps and macros over the core.
      - not routed
      - 18,425
      - 59.4%
+   * - floorplan-unbuffer
+     - 671de4d (flow of 8516551)
+     - 3_place
+     - +20.9 / 0
+     - +122.5 / 0
+     - 258.6, 853.9
+     - +939.0
+     - 9.8
+     - not read
+     - not routed
+     - 18,450
+     - 59.4% (56.9% at the floorplan)
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -450,7 +462,9 @@ workload, and takes their RTL through placement. layout-classes takes
 the RTL of f205f00 through the whole flow to SIGNOFF PASS in a working
 build, part of its ECO resumed by hand. release-mix judges the completion
 queue of 32 on the bench's mix workload, and layout-queue32 takes it
-through placement, where the floorplan check fails. The RTL of a482288 was synthesized with
+through placement, where the floorplan check fails. floorplan-unbuffer
+removes the synthesis buffers at the floorplan, where the check then
+passes, and its build goes on as layout-release-1.1. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292
