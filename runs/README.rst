@@ -343,6 +343,18 @@ cells, taps and macros over the core.
      - not routed
      - 18,450
      - 59.4% (56.9% at the floorplan)
+   * - layout-release-1.1
+     - 671de4d (flow of 8516551)
+     - stopped in detailed routing, pass 16
+     - not read
+     - not read
+     - not read
+     - not read
+     - +5.0 after the hold sessions
+     - none at global route
+     - 15 after 16 passes
+     - not read
+     - not read
 
 .. list-table:: Band densities after global placement (at most 65%) and SLVT share
    :header-rows: 1
@@ -464,7 +476,8 @@ build, part of its ECO resumed by hand. release-mix judges the completion
 queue of 32 on the bench's mix workload, and layout-queue32 takes it
 through placement, where the floorplan check fails. floorplan-unbuffer
 removes the synthesis buffers at the floorplan, where the check then
-passes, and its build goes on as layout-release-1.1. The RTL of a482288 was synthesized with
+passes, and its build goes on as layout-release-1.1, which was stopped in
+detailed routing. The RTL of a482288 was synthesized with
 ``NUM_SRC_SLOTS`` 32 as a top parameter, which gives the same netlist
 statistics as eff94cf, where 32 is the default. The die was 150 x 300 um up
 to place-repair, 140 x 280 um for place-rework and place-hier, and 146 x 292

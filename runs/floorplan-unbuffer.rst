@@ -1,6 +1,6 @@
-==========================================================================
+==============================================================
 floorplan-unbuffer: synthesis buffers removed at the floorplan
-==========================================================================
+==============================================================
 
 What was run
 ============
