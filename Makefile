@@ -154,40 +154,92 @@ $(ECO_LAST): $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_wires.tcl flow/extra
 	  input=$$output; records="$$records $$record"; \
 	done
 
-$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_vt.tcl flow/eco_release.txt constraints/func.sdc constraints/shift.sdc
-	input=$(ECO_LAST); release=; round=1; \
+# A check that fails on hold, once the route and the threshold-voltage
+# step are done, gets a further repair session of its mode and corner on
+# the routed database (flow/eco.tcl, with the records of every earlier
+# session), and the route rounds, the step and the checks then run again,
+# up to ECO_HOLD_PASSES times. The route and the step change delays that
+# the sessions could only estimate: the new cells' wires, the nets that the
+# rounds route again, and the cells swapped to SLVT, which are faster at FF
+# too. A setup fault, or a check that fails in any other way, ends the make
+# at once. After a failed check, flow/eco_paths.tcl writes the worst
+# failing paths of its mode and corner to the reports.
+ECO_HOLD_PASSES = 2
+
+$(RESULTS)/5_3_eco.odb: $(ECO_LAST) flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_vt.tcl flow/eco_paths.tcl flow/eco_release.txt constraints/func.sdc constraints/shift.sdc
+	rm -f $(REPORTS)/5_3_eco_hold_*.txt $(REPORTS)/5_3_eco_paths_*.rpt
+	input=$(ECO_LAST); records="$(ECO_RECORDS)"; pass=0; \
 	while true; do \
-	  output=$(RESULTS)/5_3_eco_route_$$round.odb; \
-	  $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$round \
-	    GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_RELEASE=$$release || exit 1; \
-	  test -f $(RESULTS)/5_3_eco_route_$$round.release || break; \
-	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: violations left after $(ECO_ROUNDS) rounds"; exit 1; fi; \
-	  release=$(RESULTS)/5_3_eco_route_$$round.release; input=$$output; round=$$((round + 1)); \
-	done; \
-	if grep -q '^[^#[:space:]]' flow/eco_release.txt; then \
-	  $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_listed \
-	    GIM_ECO_IN=$$output GIM_ECO_OUT=$(RESULTS)/5_3_eco_route_listed.odb GIM_ECO_LISTED=$(CURDIR)/flow/eco_release.txt || exit 1; \
-	  if [ -f $(RESULTS)/5_3_eco_route_listed.release ]; then echo "eco: the round of the listed nets left violations"; exit 1; fi; \
-	  output=$(RESULTS)/5_3_eco_route_listed.odb; \
-	fi; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_3_eco_vt GIM_ECO_IN=$$output \
-	  GIM_ECO_OUT=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/func.sdc \
-	  GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) GIM_ECO_VT_LIMIT=$(ECO_VT_LIMIT) || exit 1; \
-	cp $${output%.odb}.spef $(RESULTS)/5_3_eco_routed.spef
-	status=0; checks=; \
-	for session in $(ECO_CHECKS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
-	  $(ORFS_AT) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check_$${mode}_$$corner \
-	    GIM_ECO_IN=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    GIM_ECO_CORNER=$$corner GIM_ECO_RECORDS="$(ECO_RECORDS)" GIM_ECO_HOLD_TOLERANCE=$(ECO_HOLD_TOLERANCE) \
-	    GIM_ECO_SETUP_TOLERANCE=$(ECO_SETUP_TOLERANCE) > /dev/null & \
-	  checks="$$checks $$!"; \
-	done; \
-	for check in $$checks; do wait $$check || status=1; done; \
-	for session in $(ECO_CHECKS); do \
-	  grep -h "^eco: .*: hold\|passes\|^Error" $(ECO_LOGS)/5_3_eco_check_$$(echo $$session | tr : _).log; \
-	done; \
-	test $$status = 0
+	  stem=5_3_eco_route; \
+	  if [ $$pass -gt 0 ]; then stem=5_3_eco_route_pass$$pass; fi; \
+	  release=; round=1; \
+	  while true; do \
+	    output=$(RESULTS)/$${stem}_$$round.odb; \
+	    $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$${stem}_$$round \
+	      GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_RELEASE=$$release || exit 1; \
+	    test -f $${output%.odb}.release || break; \
+	    if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: violations left after $(ECO_ROUNDS) rounds"; exit 1; fi; \
+	    release=$${output%.odb}.release; input=$$output; round=$$((round + 1)); \
+	  done; \
+	  if [ $$pass = 0 ] && grep -q '^[^#[:space:]]' flow/eco_release.txt; then \
+	    $(ORFS_AT) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_listed \
+	      GIM_ECO_IN=$$output GIM_ECO_OUT=$(RESULTS)/5_3_eco_route_listed.odb GIM_ECO_LISTED=$(CURDIR)/flow/eco_release.txt || exit 1; \
+	    if [ -f $(RESULTS)/5_3_eco_route_listed.release ]; then echo "eco: the round of the listed nets left violations"; exit 1; fi; \
+	    output=$(RESULTS)/5_3_eco_route_listed.odb; \
+	  fi; \
+	  vt=5_3_eco_vt; \
+	  if [ $$pass -gt 0 ]; then vt=5_3_eco_vt_pass$$pass; fi; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=$$vt GIM_ECO_IN=$$output \
+	    GIM_ECO_OUT=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) GIM_ECO_VT_LIMIT=$(ECO_VT_LIMIT) || exit 1; \
+	  cp $${output%.odb}.spef $(RESULTS)/5_3_eco_routed.spef; \
+	  checks=; \
+	  for session in $(ECO_CHECKS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    $(ORFS_AT) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check_$${mode}_$$corner \
+	      GIM_ECO_IN=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      GIM_ECO_CORNER=$$corner GIM_ECO_RECORDS="$(ECO_RECORDS)" GIM_ECO_HOLD_TOLERANCE=$(ECO_HOLD_TOLERANCE) \
+	      GIM_ECO_SETUP_TOLERANCE=$(ECO_SETUP_TOLERANCE) > /dev/null 2>&1 & \
+	    checks="$$checks $$session:$$!"; \
+	  done; \
+	  failed=; \
+	  for check in $$checks; do \
+	    session=$${check%:*}; wait $${check##*:} || failed="$$failed $$session"; \
+	  done; \
+	  for session in $(ECO_CHECKS); do \
+	    grep -h "^eco: .*: hold\|passes\|^Error" $(ECO_LOGS)/5_3_eco_check_$$(echo $$session | tr : _).log; \
+	  done; \
+	  test -n "$$failed" || break; \
+	  repairs=; \
+	  for session in $$failed; do \
+	    log=$(ECO_LOGS)/5_3_eco_check_$$(echo $$session | tr : _).log; \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    $(ORFS_AT) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=5_3_eco_paths_$${mode}_$$corner \
+	      GIM_ECO_IN=$(RESULTS)/5_3_eco_routed.odb GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc GIM_ECO_CORNER=$$corner \
+	      GIM_ECO_PATHS=$(REPORTS)/5_3_eco_paths_$${mode}_$${corner}_pass$$pass.rpt > /dev/null 2>&1 \
+	      || echo "eco: the paths of the failed $$mode $$corner check could not be written"; \
+	    if ! grep -q "^Error: .*after routing: hold [-0-9.]* ps is below" $$log || grep -q "^Error: .*after routing: .*setup" $$log; then \
+	      echo "eco: the $$mode $$corner check failed on more than hold; see $$log"; exit 1; fi; \
+	    repairs="$$repairs $$session"; \
+	  done; \
+	  if [ $$pass -ge $(ECO_HOLD_PASSES) ]; then echo "eco: hold still fails after $(ECO_HOLD_PASSES) further repair passes"; exit 1; fi; \
+	  pass=$$((pass + 1)); input=$(RESULTS)/5_3_eco_routed.odb; \
+	  for session in $(ECO_CHECKS); do \
+	    case " $$repairs " in *" $$session "*) ;; *) continue;; esac; \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    stem=5_3_eco_hold_$${pass}_$${mode}_$$corner; output=$(RESULTS)/$$stem.odb; record=$(REPORTS)/$$stem.txt; \
+	    spef=$${input%.odb}.spef; \
+	    if [ ! -f $$spef ] || [ $$spef -ot $$input ]; then \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$${stem}_extract \
+	        GIM_EXTRACT_IN=$$input GIM_EXTRACT_OUT=$$spef || exit 1; fi; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem \
+	      GIM_ECO_IN=$$input GIM_ECO_OUT=$$output GIM_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      GIM_ECO_CORNER=$$corner GIM_ECO_RECORD=$$record GIM_ECO_RECORDS="$$records" \
+	      GIM_ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' GIM_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	      GIM_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) GIM_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) || exit 1; \
+	    input=$$output; records="$$records $$record"; \
+	  done; \
+	done
 	mv $(RESULTS)/5_3_eco_routed.spef $(RESULTS)/5_3_eco.spef
 	mv $(RESULTS)/5_3_eco_routed.odb $@
 
